@@ -1,0 +1,152 @@
+Units of the top
+================
+
+The top's logic is split into units that meet at the signals below. All of
+them run on ``clk`` with the synchronous, active-low core reset ``rst_n``
+unless a row says otherwise. "Cycle" means a core cycle, and a signal "in
+cycle c" is the value a register holds in that cycle.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - holds
+   * - ``rop_top``
+     - the units below, the four slices ``u_slice0`` to ``u_slice3``
+   * - ``rop_clock_divider``, ``rop_reset_sync``, ``rop_reset_pipe``
+     - ``ctl_clk``, ``ctl_phase``, both resets
+   * - ``rop_ctl_regs``
+     - AXI4-Lite slave and registers (``ctl_clk`` domain)
+   * - ``rop_bs_broadcast``
+     - blend-state writes to the slices, and the full resend after a reset
+   * - ``rop_distributor``
+     - the two-beat quad buffer, per-slice issue, ``quad_ready``
+   * - ``rop_slice_port`` (four)
+     - registers at each slice's edge for quads, ready, blend states, flush,
+       busy, eviction request and grant, and the eviction chain stage
+   * - ``rop_memory_side``
+     - fill controller, metadata cache, L2 port, fill bus with its per-slice
+       registers for fills and miss requests; holds ``rop_decoder``
+   * - ``rop_decoder``
+     - fill decode, one tile in eight cycles
+   * - ``rop_encoder``
+     - eviction grant, two-pass encode, write beats and metadata updates
+
+Eviction path
+-------------
+
+The eviction chain is a register at each slice's north edge. Slice ``s``'s
+register takes the slice's row when ``evict_valid`` is high, and the register
+of slice ``s - 1`` otherwise (slice 0 takes nothing else). Slice 3's register
+feeds the encoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - description
+   * - ``enc_request[3:0]``
+     - slice ports, encoder
+     - the slices' ``evict_request``, one cycle after it is on the slice port
+   * - ``enc_grant[3:0]``
+     - encoder, slice ports
+     - register, one-hot, one cycle; on slice ``s``'s port one cycle later
+   * - ``chain_valid``, ``chain_data[255:0]``, ``chain_tile[23:0]``, ``chain_surface[1:0]``
+     - slice 3's chain register, encoder
+     - a row that slice ``s`` has on its port in cycle ``r`` is here in cycle ``r + 4 - s``
+
+So with ``enc_grant[s]`` high in cycle ``g``, row ``r`` is on the chain
+output in cycle ``g + 8 - s + r``, and ``enc_request[s]`` is low from cycle
+``g + 3``. The encoder grants one slice at a time and schedules its grants so
+that rows of two evictions never share a chain cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - description
+   * - ``enc_wr_valid``, ``enc_wr_addr[31:0]``, ``enc_wr_data[255:0]``, ``enc_wr_mask[31:0]``, ``enc_wr_last``
+     - encoder, memory side
+     - write beat, held until taken
+   * - ``enc_wr_ready``
+     - memory side, encoder
+     - the beat is taken in this cycle; once a tile's first beat is taken, only
+       that tile's beats are taken until its last
+   * - ``enc_meta_valid``, ``enc_meta_surface[1:0]``, ``enc_meta_tile[23:0]``, ``enc_meta_byte[7:0]``
+     - encoder, memory side
+     - metadata update, after the tile's last beat is taken; held until taken
+   * - ``enc_meta_ready``
+     - memory side, encoder
+     - the update is taken; every later metadata lookup sees it
+   * - ``enc_tiles_valid[3:0]``, ``enc_tiles_surface[7:0]``, ``enc_tiles_tile[95:0]``
+     - encoder, memory side
+     - tiles in the encoder, each from the cycle its row 0 is in the encoder's
+       input register until its metadata update is taken
+   * - ``surf_base[127:0]``
+     - control registers, encoder and memory side
+     - ``SURF_BASE(s)`` at bits ``[32*s+31 : 32*s]``
+   * - ``meta_base[127:0]``
+     - control registers, memory side
+     - ``META_BASE(s)``
+   * - ``ev_evict``, ``enc_busy``
+     - encoder, top
+     - one cycle for each tile written back; any tile in the encoder
+
+Fill path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - description
+   * - ``dec_in_valid``, ``dec_in_data[255:0]``, ``dec_in_first``, ``dec_in_last``
+     - memory side, decoder
+     - the beats of one tile read, in order and back to back
+   * - ``dec_in_mode[1:0]``, ``dec_in_count[3:0]``, ``dec_in_slice[1:0]``, ``dec_in_line[4:0]``
+     - memory side, decoder
+     - with the first beat: mode, sectors (1 to 8), slice and line
+   * - ``dec_row_valid``, ``dec_row_data[255:0]``, ``dec_row_slice[1:0]``, ``dec_row_line[4:0]``, ``dec_row_index[2:0]``
+     - decoder, memory side
+     - registers; row ``r`` of a tile whose first beat is on ``dec_in`` in
+       cycle ``b`` is here in cycle ``b + 2 + r``
+   * - ``dec_reject``
+     - decoder, memory side
+     - one cycle, with row 0 of a reserved-mode tile
+
+The decoder takes a new tile's first beat in cycle ``b + 8`` or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - description
+   * - ``dist_hold[3:0]``
+     - memory side, distributor
+     - register; with bit ``s`` high in cycle ``h``, no new quad is on slice
+       ``s``'s quad port from cycle ``h + 3``; after it falls in cycle ``h1``,
+       quads are on the port again from cycle ``h1 + 3``
+   * - ``meta_flush_request``, ``meta_flush_done``
+     - top, memory side
+     - one cycle each; write back every dirty metadata word
+   * - ``ev_miss``, ``ev_fill``, ``mem_busy``
+     - memory side, top
+     - one cycle for each miss taken and each tile decoded; anything in flight
+
+The distributor applies ``dist_hold`` to its output register through one
+register of its own.
+
+Flush
+-----
+
+The top sends ``flush_request`` to the four slices, waits for the four
+``flush_done`` pulses and for the encoder to be empty, then sends
+``meta_flush_request`` and waits for ``meta_flush_done`` before it sets
+``FLUSH_DONE``.

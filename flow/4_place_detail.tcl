@@ -1,0 +1,37 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+# DESIGN
+read_db $results/3_place_global.odb
+read_constraints
+set_layers
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# CHECKS
+global_connect
+check_macros
+check_supplies
+check_constrained
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} > $results/4_place_detail.timing.rpt
+report_checks -corner slow -path_delay min -group_path_count 5 >> $results/4_place_detail.timing.rpt
+report_tns > $results/4_place_detail.summary.rpt
+report_wns >> $results/4_place_detail.summary.rpt
+report_worst_slack -max >> $results/4_place_detail.summary.rpt
+report_worst_slack -min >> $results/4_place_detail.summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/4_place_detail.summary.rpt
+report_design_area >> $results/4_place_detail.summary.rpt
+
+# RESULT
+write_db $results/4_place_detail.odb
+write_def $results/4_place_detail.def

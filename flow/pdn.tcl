@@ -1,0 +1,58 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$level eq "rop_slice"} {
+  # SLICE GRID
+  # Rails on M1 and M2 under every row, M5 and M6 straps, pins on M6 for the
+  # top's M7 straps to land on.
+  define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # BANKS
+  # The banks' supply pins run across them on M4, under the M5 straps
+  define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid banks -layers {M4 M5}
+} else {
+  # TOP GRID
+  # Rails and M5 and M6 straps serve the top's own rows in the strips and
+  # channels, M7 crosses the slices, and M8 and M9 carry the bump feed.
+  define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 40.0 -offset 8.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # Default V6 cuts stand closer than the spacing rule allows
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  # Default V8 cuts break the spacing rule likewise
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # SLICES
+  # Each slice's M6 pins take the M7 straps that cross it
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+  # MEMORIES
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $meta_master $encoder_master] \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+pdngen

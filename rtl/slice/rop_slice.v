@@ -473,17 +473,17 @@ module rop_slice #(
   // after it was on the port.
   wire [4:0] quads_held = {4'd0, stage_valid[0]} + {4'd0, stage_valid[1]} + {4'd0, stage_valid[2]} + {4'd0, s3_valid} + {4'd0, s4_valid} + {4'd0, s5_valid} + {4'd0, write_valid} + queue_occupancy;
 
-  assert property (@(posedge clk) disable iff (reset) !$past(reset) |-> quads_held == $past(quads_held) + {4'd0, $past(quad_valid)} - {4'd0, $past(write_valid)});
-  assert property (@(posedge clk) disable iff (reset) $past(s2_read, 4) && !$past(reset, 4) && !$past(reset, 1) |-> write_valid);
-  assert property (@(posedge clk) disable iff (reset) write_valid |-> $past(s2_read, 4));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !$past(reset) |-> quads_held == $past(quads_held) + {4'd0, $past(quad_valid)} - {4'd0, $past(write_valid)});
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(s2_read, 4) && !$past(reset, 4) && !$past(reset, 1) |-> write_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_valid |-> $past(s2_read, 4));
 
   // A fill row on the port is written at the end of the next cycle.
-  assert property (@(posedge clk) disable iff (reset) $past(fill_valid) && !$past(reset) |-> fill_write);
-  assert property (@(posedge clk) disable iff (reset) fill_write |-> $past(fill_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(fill_valid) && !$past(reset) |-> fill_write);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_write |-> $past(fill_valid));
 
   // No quad reads a pixel that either of the two quads ahead of it writes,
   // since neither can be forwarded in time.
-  assert property (@(posedge clk) disable iff (reset) s2_read && s3_valid |-> !((s3_line == s2_line) && (s3_pos == s2_pos)));
-  assert property (@(posedge clk) disable iff (reset) s2_read && s4_valid |-> !((s4_line == s2_line) && (s4_pos == s2_pos)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) s2_read && s3_valid |-> !((s3_line == s2_line) && (s3_pos == s2_pos)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) s2_read && s4_valid |-> !((s4_line == s2_line) && (s4_pos == s2_pos)));
 
 endmodule

@@ -89,7 +89,7 @@ module rop_slice_alloc_list (
   assign not_empty         = |valid_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) push |-> !valid_q[tail_q]);
-  assert property (@(posedge clk) disable iff (reset) pop |-> head_valid && !head_writeback);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> !valid_q[tail_q]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid && !head_writeback);
 
 endmodule

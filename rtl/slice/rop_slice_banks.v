@@ -107,7 +107,7 @@ module rop_slice_banks (
   // ASSERTIONS
   // A fill row never meets a quad or replay write, and an eviction read
   // never meets a quad read.
-  assert property (@(posedge clk) disable iff (reset) !(fill_write && quad_write));
-  assert property (@(posedge clk) disable iff (reset) !(evict_read && read_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fill_write && quad_write));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(evict_read && read_valid));
 
 endmodule

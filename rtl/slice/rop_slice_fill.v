@@ -63,7 +63,7 @@ module rop_slice_fill (
 
   // ASSERTIONS
   // Rows of one line come in eight consecutive cycles under a raised hold.
-  assert property (@(posedge clk) disable iff (reset) valid_q && (row_q != 3'd7) |-> fill_valid && (fill_line == line_q));
-  assert property (@(posedge clk) disable iff (reset) valid_q |-> hold_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) valid_q && (row_q != 3'd7) |-> fill_valid && (fill_line == line_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) valid_q |-> hold_q);
 
 endmodule

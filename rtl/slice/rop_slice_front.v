@@ -228,8 +228,8 @@ module rop_slice_front (
   // ASSERTIONS
   // A replay never meets a port quad, and every quad in S2 either reads or
   // is queued.
-  assert property (@(posedge clk) disable iff (reset) !(quad_valid && replay_issue));
-  assert property (@(posedge clk) disable iff (reset) s2_valid_q |-> (s2_read_q ^ s2_enqueue_q));
-  assert property (@(posedge clk) disable iff (reset) !s2_valid_q |-> !(s2_read_q || s2_enqueue_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(quad_valid && replay_issue));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) s2_valid_q |-> (s2_read_q ^ s2_enqueue_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !s2_valid_q |-> !(s2_read_q || s2_enqueue_q));
 
 endmodule

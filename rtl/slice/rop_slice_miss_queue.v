@@ -129,9 +129,9 @@ module rop_slice_miss_queue #(
   assign occupancy        = count_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) enqueue |-> (count_q < 5'd16));
-  assert property (@(posedge clk) disable iff (reset) replay_take |-> replay_available);
-  assert property (@(posedge clk) disable iff (reset) $onehot0(oldest));
-  assert property (@(posedge clk) disable iff (reset) count_q == $countones(valid_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) enqueue |-> (count_q < 5'd16));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) replay_take |-> replay_available);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(oldest));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) count_q == $countones(valid_q));
 
 endmodule

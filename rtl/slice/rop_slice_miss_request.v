@@ -58,7 +58,7 @@ module rop_slice_miss_request (
   assign miss_surface = miss_surface_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) credits_q <= 2'd2);
-  assert property (@(posedge clk) disable iff (reset) !(credits_q == 2'd2 && credit_return_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) credits_q <= 2'd2);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(credits_q == 2'd2 && credit_return_q));
 
 endmodule

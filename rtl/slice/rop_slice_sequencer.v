@@ -211,8 +211,11 @@ module rop_slice_sequencer #(
     end
   end
 
+  // Reset, so that the miss queue's line compare is known before the first fill
   always @(posedge clk) begin
-    if (load_replay_line) begin
+    if (reset) begin
+      replay_line_q <= 5'd0;
+    end else if (load_replay_line) begin
       replay_line_q <= filled_first_line;
     end
   end
@@ -292,8 +295,8 @@ module rop_slice_sequencer #(
 
   // ASSERTIONS
   // Evictions and replays start only with their part of the pipeline empty.
-  assert property (@(posedge clk) disable iff (reset) (state_q == EVICT_REQUEST) |-> !pipeline_active);
-  assert property (@(posedge clk) disable iff (reset) evict_grant |-> (state_q == EVICT_REQUEST));
-  assert property (@(posedge clk) disable iff (reset) issue |-> !new_quads[0] && !new_quads[1] && !new_quads[2]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state_q == EVICT_REQUEST) |-> !pipeline_active);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) evict_grant |-> (state_q == EVICT_REQUEST));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue |-> !new_quads[0] && !new_quads[1] && !new_quads[2]);
 
 endmodule

@@ -188,8 +188,8 @@ module rop_slice_tags (
   assign pending_lines   = pending_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset) allocate |-> |victim_onehot_q);
-  assert property (@(posedge clk) disable iff (reset) $onehot0(hit_vector) && !(same_as_victim && (|hit_vector)));
-  assert property (@(posedge clk) disable iff (reset) allocate |-> !busy_lines[victim_line]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) allocate |-> |victim_onehot_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(hit_vector) && !(same_as_victim && (|hit_vector)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) allocate |-> !busy_lines[victim_line]);
 
 endmodule

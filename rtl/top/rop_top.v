@@ -575,6 +575,7 @@ module rop_top (
   rop_encoder u_encoder (
     .clk               (clk),
     .rst_n             (core_rst_n[BRANCH_ENCODER]),
+    .scan_en           (scan_en),
     .enc_request       (enc_request),
     .enc_grant         (enc_grant),
     .chain_valid       (chain_valid[4]),
@@ -604,6 +605,7 @@ module rop_top (
   rop_memory_side u_memory_side (
     .clk                (clk),
     .rst_n              (core_rst_n[BRANCH_MEMORY]),
+    .scan_en            (scan_en),
     .l2_rd_valid        (l2_rd_valid),
     .l2_rd_addr         (l2_rd_addr),
     .l2_rd_len          (l2_rd_len),

@@ -1,0 +1,165 @@
+// Encoder tile table: the four tiles in the encoder, their parameters and metadata updates.
+module rop_enc_tiles (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         grant,
+  input  wire [1:0]   grant_entry,
+  output wire         entry_free,
+
+  input  wire         arrive,
+  input  wire [1:0]   arrive_entry,
+  input  wire [23:0]  arrive_tile,
+  input  wire [1:0]   arrive_surface,
+  input  wire         address_write,
+  input  wire [1:0]   address_entry,
+  input  wire [23:0]  address,
+
+  input  wire         decide,
+  input  wire [1:0]   decide_entry,
+  input  wire [1:0]   decide_mode,
+  input  wire [15:0]  decide_widths,
+  input  wire [2:0]   decide_sectors,
+  input  wire [31:0]  decide_base,
+
+  input  wire         written,         // the last beat of a tile is taken
+  input  wire [1:0]   written_entry,
+
+  // parameters for pass two, four entries side by side
+  output wire [7:0]   entry_mode,
+  output wire [63:0]  entry_widths,
+  output wire [127:0] entry_base,
+  output wire [95:0]  entry_address,
+
+  output wire [3:0]   enc_tiles_valid,
+  output wire [7:0]   enc_tiles_surface,
+  output wire [95:0]  enc_tiles_tile,
+
+  output wire         enc_meta_valid,
+  output wire [1:0]   enc_meta_surface,
+  output wire [23:0]  enc_meta_tile,
+  output wire [7:0]   enc_meta_byte,
+  input  wire         enc_meta_ready,
+
+  output reg          ev_evict,
+  output wire         enc_busy
+);
+
+  reg  [3:0] busy;                     // from the grant until the metadata update is taken
+  reg  [3:0] listed;                   // from row 0 in the input register
+  reg  [3:0] done;                     // last beat taken
+  reg  [1:0] meta_entry;
+  wire [11:0] entry_sectors;
+
+  wire meta_taken = enc_meta_valid & enc_meta_ready;
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_entry
+      reg [1:0]  surface;
+      reg [23:0] tile;
+      reg [23:0] tile_address;
+      reg [1:0]  mode;
+      reg [15:0] widths;
+      reg [2:0]  sectors;
+      reg [31:0] base;
+      wire       leave = meta_taken & (meta_entry == e);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          busy[e] <= 1'b0;
+          listed[e] <= 1'b0;
+          done[e] <= 1'b0;
+        end else begin
+          if (grant & (grant_entry == e))
+            busy[e] <= 1'b1;
+          else if (leave)
+            busy[e] <= 1'b0;
+          if (arrive & (arrive_entry == e))
+            listed[e] <= 1'b1;
+          else if (leave)
+            listed[e] <= 1'b0;
+          if (written & (written_entry == e))
+            done[e] <= 1'b1;
+          else if (leave)
+            done[e] <= 1'b0;
+        end
+      end
+
+      wire arrive_clk;
+      wire decide_clk;
+
+      rop_clock_gate u_arrive_gate (
+        .clk_in      (clk),
+        .enable      ((arrive & (arrive_entry == e)) | (address_write & (address_entry == e))),
+        .test_enable (scan_en),
+        .clk_out     (arrive_clk)
+      );
+
+      rop_clock_gate u_decide_gate (
+        .clk_in      (clk),
+        .enable      (decide & (decide_entry == e)),
+        .test_enable (scan_en),
+        .clk_out     (decide_clk)
+      );
+
+      // The tile and surface come with row 0 on the chain and the address a
+      // cycle later, so each keeps its value while the other is written.
+      always @(posedge arrive_clk) begin
+        if (arrive & (arrive_entry == e)) begin
+          surface <= arrive_surface;
+          tile <= arrive_tile;
+        end
+        if (address_write & (address_entry == e))
+          tile_address <= address;
+      end
+
+      always @(posedge decide_clk) begin
+        mode <= decide_mode;
+        widths <= decide_widths;
+        sectors <= decide_sectors;
+        base <= decide_base;
+      end
+
+      assign entry_mode[2*e+1 -: 2] = mode;
+      assign entry_widths[16*e+15 -: 16] = widths;
+      assign entry_sectors[3*e+2 -: 3] = sectors;
+      assign entry_base[32*e+31 -: 32] = base;
+      assign entry_address[24*e+23 -: 24] = tile_address;
+      assign enc_tiles_surface[2*e+1 -: 2] = surface;
+      assign enc_tiles_tile[24*e+23 -: 24] = tile;
+    end
+  endgenerate
+
+  assign entry_free = !busy[grant_entry] | (meta_taken & (meta_entry == grant_entry));
+  assign enc_tiles_valid = listed;
+
+  // METADATA UPDATES
+  assign enc_meta_valid = done[meta_entry];
+  assign enc_meta_surface = enc_tiles_surface[2*meta_entry+1 -: 2];
+  assign enc_meta_tile = enc_tiles_tile[24*meta_entry+23 -: 24];
+  assign enc_meta_byte = {3'b000, entry_sectors[3*meta_entry+2 -: 3], entry_mode[2*meta_entry+1 -: 2]};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      meta_entry <= 2'd0;
+      ev_evict <= 1'b0;
+    end else begin
+      if (meta_taken)
+        meta_entry <= meta_entry + 2'd1;
+      ev_evict <= meta_taken;
+    end
+  end
+
+  assign enc_busy = |busy;
+
+  // ASSERTIONS
+  a_grant_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    grant |-> entry_free);
+  a_arrive_granted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    arrive |-> busy[arrive_entry] && !listed[arrive_entry]);
+  a_written_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    written |-> busy[written_entry] && !done[written_entry]);
+
+endmodule

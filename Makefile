@@ -1,0 +1,243 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+include tools/tools.mk
+
+LEVELS := rop_slice rop_top
+BUILD := build
+.DEFAULT_GOAL := all
+
+# BUILD FOLDER
+# On the team's machines build is a link into a cache; a fresh checkout gets a plain folder
+$(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi)
+$(foreach level,$(LEVELS),$(shell mkdir -p $(BUILD)/$(level)/synth $(BUILD)/$(level)/pnr $(BUILD)/$(level)/views))
+
+# SOURCES
+# Each level's design description is the one list of its RTL, constraints and
+# bench, read once into build/designs.mk
+define design_reader
+import json, sys
+for path in sys.argv[1:]:
+    design = json.load(open(path))
+    level, bench = design["top"], design["bench"]
+    print(f"RTL_{level} := {' '.join(design['files'])}")
+    print(f"SDC_{level} := {design['flow']['sdc'][0]}")
+    print(f"BENCH_FILES_{level} := {' '.join(bench['files'])}")
+    print(f"BENCH_TOP_{level} := {bench['top']}")
+    print(f"BENCH_RUNS_{level} := {'|'.join(bench['plusargs'])}")
+endef
+export design_reader
+
+$(BUILD)/designs.mk: $(foreach level,$(LEVELS),designs/$(level).json)
+	@python3 -c "$$design_reader" $^ > $@
+
+-include $(BUILD)/designs.mk
+
+# Files that every layout stage of a level reads besides its own script
+flow_common = $(filter-out $(wildcard flow/[0-9]*),$(wildcard flow/*.tcl)) flow/settings/$(1).tcl $(wildcard constraints/*.sdc)
+
+# STAMPS
+# A stamp holds the sha256 of a step's inputs and its command. It is rewritten
+# only when that changes, so a step reruns on new content and never on new dates.
+# $(call stamp,STAMP,FILES,TEXT)
+stamp = $(file >$(1).text,$(3))sha256sum $(1).text $(2) > $(1).next; \
+	if cmp -s $(1).next $(1); then rm $(1).next; else mv $(1).next $(1); fi
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all
+all: $(foreach level,$(LEVELS),detail-$(level))
+
+# SYNTHESIS
+define synth_rules
+$(BUILD)/$(1)/synth/inputs.sha: $(RTL_$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call synthesize,$(1),rtl.f,$(SDC_$(1)),synth) $$(SYNTH_VERSION))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	@echo "synthesis: $(1)"
+	@printf '%s\n' $(RTL_$(1)) > $(BUILD)/$(1)/synth/rtl.f
+	@$$(call synthesize,$(1),$(BUILD)/$(1)/synth/rtl.f,$(SDC_$(1)),$(BUILD)/$(1)/synth)
+	@grep -h '^\(cells\|registers\|area\)' $(BUILD)/$(1)/synth/results.txt
+	@cat $(BUILD)/$(1)/synth/flavours.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+.PHONY: synth
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+# LAYOUT
+# Stage scripts take LEVEL, RESULTS, NETLIST and THREADS from the environment.
+# $(call stage_rules,LEVEL,STAGE,INPUTS)
+define stage_rules
+$(BUILD)/$(1)/pnr/$(2).sha: $(3) flow/$(2).tcl $(call flow_common,$(1)) FORCE
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call layout,$(1),$(2),pnr,$(1).v) $$(LAYOUT_VERSION))
+
+$(BUILD)/$(1)/pnr/$(2).odb: $(BUILD)/$(1)/pnr/$(2).sha
+	@echo "layout: $(1) $(2)"
+	@$$(call layout,$(1),$(2),$(BUILD)/$(1)/pnr,$(BUILD)/$(1)/synth/$(1).v)
+	@test -s $$@ || { echo "layout: $(2) wrote no $$@"; exit 1; }
+
+$(BUILD)/$(1)/pnr/$(2).def: $(BUILD)/$(1)/pnr/$(2).odb $(EXPORT_SCRIPT)
+	@$$(call export_layout,$$<,$$@,$(BUILD)/$(1)/pnr/$(2).v,$(BUILD)/$(1)/pnr/$(2).export.log)
+endef
+
+# The top places the hardened slice by its abstract and timing views
+SLICE_VIEW_STAGE := 4_place_detail
+SLICE_VIEWS := $(BUILD)/rop_slice/views/rop_slice.lef $(foreach suffix,SS TT FF,$(BUILD)/rop_slice/views/rop_slice_$(suffix).lib)
+level_inputs = $(if $(filter rop_top,$(1)),$(SLICE_VIEWS))
+
+define layout_rules
+$(call stage_rules,$(1),2_floorplan,$(BUILD)/$(1)/synth/$(1).v $(call level_inputs,$(1)))
+$(call stage_rules,$(1),3_place_global,$(BUILD)/$(1)/pnr/2_floorplan.odb)
+$(call stage_rules,$(1),4_place_detail,$(BUILD)/$(1)/pnr/3_place_global.odb)
+
+.PHONY: floorplan-$(1) place-$(1) detail-$(1)
+floorplan-$(1): $(BUILD)/$(1)/pnr/2_floorplan.def
+place-$(1): $(BUILD)/$(1)/pnr/3_place_global.def
+detail-$(1): $(BUILD)/$(1)/pnr/4_place_detail.def
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+.PHONY: floorplan place detail
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+detail: $(foreach level,$(LEVELS),detail-$(level))
+
+# SLICE VIEWS
+# One session a corner, so that each view keeps its own clock-to-output times
+SLICE_RESULTS := $(BUILD)/rop_slice/pnr
+
+$(BUILD)/rop_slice/views/views.sha: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/views.tcl $(call flow_common,rop_slice) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(call layout,rop_slice,views,pnr,rop_slice.v) $(SLICE_VIEW_STAGE) $(LAYOUT_VERSION))
+
+$(SLICE_VIEWS) &: $(BUILD)/rop_slice/views/views.sha
+	@echo "views: rop_slice from $(SLICE_VIEW_STAGE)"
+	@for corner in slow typical fast; do \
+	  CORNER=$$corner STAGE=$(SLICE_VIEW_STAGE) $(call layout,rop_slice,views,$(SLICE_RESULTS),$(BUILD)/rop_slice/synth/rop_slice.v); \
+	  mv $(SLICE_RESULTS)/views.log $(BUILD)/rop_slice/views/$$corner.log; \
+	done
+
+.PHONY: views
+views: $(SLICE_VIEWS)
+
+# FLOORPLAN CHECKS
+# The placed level and the flow's settings against the floorplan and scan plan
+.PHONY: $(foreach level,$(LEVELS),floorcheck-$(level))
+$(foreach level,$(LEVELS),floorcheck-$(level)): floorcheck-%: $(BUILD)/%/pnr/3_place_global.def
+	@echo "floorplan check: $* 3_place_global"
+	@$(call layout_script,scripts/check_floorplan.tcl,$(BUILD)/$*/pnr/check_floorplan.log,LEVEL=$* DEF=$<)
+
+# PICTURES
+.PHONY: $(foreach level,$(LEVELS),picture-$(level))
+$(foreach level,$(LEVELS),picture-$(level)): picture-%: $(BUILD)/%/pnr/4_place_detail.def
+	@$(call draw,$*,$<,$(BUILD)/$*/pnr/4_place_detail.png,$(BUILD)/$*/pnr/picture.log)
+	@echo "picture: $(BUILD)/$*/pnr/4_place_detail.png"
+
+# EQUIVALENCE
+# The last netlist of the slice's CI flow against its RTL, in functional mode.
+# Scan outputs come off both sides, since only the netlist drives them.
+EQUIV := $(BUILD)/rop_slice/equivalence
+EQUIV_STAGE := 3_place_global
+SCAN_OUTPUTS := scan_out
+$(shell mkdir -p $(EQUIV)/in)
+
+$(EQUIV)/reference.sha: $(RTL_rop_slice) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(call reference,rop_slice,ref.v,$(SCAN_OUTPUTS),) $(SYNTH_VERSION))
+
+$(EQUIV)/in/ref.v: $(EQUIV)/reference.sha
+	@$(call reference,rop_slice,$@,$(SCAN_OUTPUTS),$(RTL_rop_slice))
+
+$(EQUIV)/in/net.v: $(SLICE_RESULTS)/$(EQUIV_STAGE).def $(EQUIV_DROP_SCRIPT)
+	@$(call drop_outputs,$(SLICE_RESULTS)/$(EQUIV_STAGE).v,$@,$(SCAN_OUTPUTS))
+
+$(EQUIV)/job.yaml: $(EQUIV_TEMPLATE) $(EQUIV)/in/ref.v $(EQUIV)/in/net.v $(BUILD)/rop_slice/synth/rop_slice.v
+	@rm -rf $(EQUIV)/in/stages
+	@cp -r $(BUILD)/rop_slice/synth/stages $(EQUIV)/in/stages
+	@sed -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'$(lib)',)|; s|,]|]|; s|@THREADS@|$(THREADS)|" $< > $@
+
+.PHONY: equivalence
+equivalence: $(EQUIV)/job.yaml
+	@echo "equivalence: rop_slice $(EQUIV_STAGE) against the RTL"
+	@$(call prove,$(EQUIV),job.yaml)
+
+# SIMULATION
+# Every run of the bench, four-state, on the RTL with the project's own
+# macro and clock-gate models
+SIM := $(BUILD)/sim
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM)
+	@printf '%s\n' $(RTL_rop_top) $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v) $(BENCH_FILES_rop_top) > $(SIM)/files.f
+	@failed=0; \
+	IFS='|' read -r -a runs <<< '$(BENCH_RUNS_rop_top)'; \
+	for run in "$${runs[@]}"; do \
+	  log=$(SIM)/$${run//[^A-Za-z0-9=_.-]/_}.log; \
+	  if $(call simulate,$(SIM)/files.f,$(BENCH_TOP_rop_top),$$run +period_ns=1,$$log,$(SIM)/cache) \
+	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "simulation: $$run passed"; \
+	  else \
+	    echo "simulation: $$run FAILED, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# PROTOCOL MODELS
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
+
+# SIGN-OFF
+.PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level))
+$(foreach level,$(LEVELS),function-$(level)): function-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/$*.function
+
+# The slice is judged on its placed layout, the top on its netlist with the
+# slice's views from its detailed placement, so that paths through the slice count
+early-rop_slice: $(SLICE_RESULTS)/3_place_global.def
+	signoff run signoff/rop_slice.toml -j $(THREADS) --early $< --out $(BUILD)/ci/rop_slice.early
+
+early-rop_top: $(BUILD)/rop_top/synth/rop_top.v $(SLICE_VIEWS)
+	signoff run signoff/rop_top.toml -j $(THREADS) --early $< --out $(BUILD)/ci/rop_top.early
+
+.PHONY: early
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# Whole runs, one level after the other. Each fails until its level is routed
+# and streamed; the routing stages will become its prerequisites.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || failed=1; \
+	done; \
+	exit $$failed
+
+# CI
+CI_STEPS := function-rop_slice function-rop_top place-rop_slice equivalence \
+	early-rop_slice early-rop_top floorcheck-rop_slice
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/rop_slice $(BUILD)/rop_top $(BUILD)/sim $(BUILD)/ci $(BUILD)/designs.mk

@@ -71,6 +71,14 @@ if {[llength $gates] > 0} {
 # CONSTRAINTS
 read_sdc -read_dir $env(SIGNOFF_DIR) $env(SDC_FILE)
 
+# CLOCK GATES
+# At the top, enables of four or more register bits become clock gates, which
+# takes their multiplexers out of the cell count. The gates come out with their
+# test enable tied low; the layout's scan step puts every one on scan_en.
+if {$level eq "rop_top"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+}
+
 # BUILD
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages

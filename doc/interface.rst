@@ -45,13 +45,17 @@ closing edge of every core cycle in which ``ctl_phase`` is 1. The control
 master outside samples and drives the ``ctl_`` port on those edges only.
 The divider has no reset and runs through both resets.
 
-Each reset is synchronized to its own clock in two stages and released two
-edges after its pin rises.
+Each reset is synchronized to its own clock in two stages and then sent
+through a short register pipeline. The core logic leaves reset on the fifth
+``clk`` edge after ``rst_n`` rises, and the slices one edge later. The control
+registers leave reset eight core cycles after ``ctl_rst_n`` rises.
 
 A core reset (``rst_n`` low, ``ctl_rst_n`` high):
 
 * keeps every control register;
-* invalidates the tile caches and the metadata cache without writing anything back;
+* invalidates the tile caches and the metadata cache without writing anything
+  back (the metadata cache sweeps its 256 sets in the 256 cycles after the
+  reset ends, and ``BUSY`` is 1 meanwhile);
 * empties every queue and buffer, and clears the L2 credit counters;
 * holds ``quad_ready`` low, sends no L2 read, write or fill credit, and
   ignores ``l2_rd_credit``, ``l2_wr_credit`` and ``l2_fill_*``;
@@ -380,7 +384,9 @@ in flight. The event counters count in the core clock domain, wrap at 2^32
 and are cleared by a core reset or by ``CONTROL`` bit 1.
 
 A quad uses the blend state that its slice's copy holds when the quad reaches
-the tag stage. A write to a state that quads in flight use gives each of them
+the tag stage. A write reaches the slices' copies four core cycles after the
+register is written, so a quad taken after the master has seen ``ctl_bvalid``
+uses the new state. A write to a state that quads in flight use gives each of them
 the old or the new state, so the order is free there. Software waits for
 ``BUSY`` to be 0 before it rewrites a state that it needs exactly.
 
@@ -409,7 +415,8 @@ byte is at ``META_BASE(s) + t``.
 
 A fill reads 8 sectors for raw, 1 for plane, the stored count for delta, and
 1 for the reserved mode. An eviction writes the sectors of the mode that the
-encoder chooses and then the metadata byte. A byte of 0 is a raw tile.
+encoder chooses and then the metadata byte, which is ``0x1C`` for a raw tile.
+A byte of 0 also reads as a raw tile.
 
 Codec
 -----
@@ -435,8 +442,9 @@ bit ``b mod 256`` of sector ``b / 256``. The tile takes
 ``ceil((48 + 64*W) / 256)`` sectors, and unused bits are zero.
 
 The encoder chooses plane when the tile fits a plane, else delta when it takes
-7 sectors or fewer (``W`` at most 27), else raw. Decoding a reserved-mode tile
-gives eight rows of zero.
+7 sectors or fewer (``W`` at most 27), else raw. A delta tile in memory has
+``W`` at most 27; the rows that the decoder gives for a larger ``W`` are not
+specified. Decoding a reserved-mode tile gives eight rows of zero.
 
 Slice ports
 -----------
@@ -464,8 +472,9 @@ value in cycle k.
      - one quad a cycle at most, always taken
    * - ``quad_ready``
      - out
-     - registered; the top sends no quad that reaches the slice more than the
-       in-flight window after it falls
+     - registered; with it low on the port from cycle ``r``, quads may be on
+       the quad port in cycles ``r`` to ``r + 3``; after it rises in cycle
+       ``r2``, none is there before ``r2 + 4``
    * - ``bs_valid``, ``bs_index[2:0]``, ``bs_ctrl[31:0]``, ``bs_const[31:0]``
      - in
      - blend-state write into the slice's copy

@@ -27,12 +27,23 @@ Hierarchy
    * - ``rop_slice_port`` (four)
      - registers at each slice's edge for quads, ready, blend states, flush,
        busy, eviction request and grant, and the eviction chain stage
+   * - ``rop_top_ctl_word``, ``rop_top_status``, ``rop_top_counters``
+     - one register word; flush sequence and ``BUSY``; event counters
    * - ``rop_memory_side``
-     - fill controller, metadata cache, L2 port, fill bus with its per-slice
-       registers for fills and miss requests; holds ``rop_decoder``
-   * - ``rop_decoder``
+     - holds the four units below and ``rop_decoder``
+   * - ``rop_fill_ctl``
+     - per-slice miss queues, metadata lookup, read requests and the request
+       table, fill credits and the per-slice holds
+   * - ``rop_meta_cache``
+     - two-way metadata cache in the two ``fakeram_256x64``
+   * - ``rop_l2_port``
+     - credit counters, read and write arbitration, the ``l2_`` registers
+   * - ``rop_fill_bus``
+     - the decoder's rows along the north strip and the per-slice registers
+       for fills, holds, miss requests and credits
+   * - ``rop_decoder`` (``rop_dec_*``)
      - fill decode, one tile in eight cycles
-   * - ``rop_encoder``
+   * - ``rop_encoder`` (``rop_enc_*``)
      - eviction grant, two-pass encode, write beats and metadata updates
 
 Eviction path

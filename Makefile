@@ -194,10 +194,16 @@ sim:
 model:
 	$(MAKE) -C model/murphi
 
+# REFERENCE MODEL
+# Its own tests, including that the committed vectors equal a fresh generation
+.PHONY: reference
+reference:
+	cd model && python3 -m unittest -q
+
 # SIGN-OFF
 .PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level))
 $(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/ci/$*.function
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/$*.function
 
 # The slice is judged on its placed layout, the top on its netlist with the
 # slice's views from its detailed placement, so that paths through the slice count
@@ -221,7 +227,7 @@ signoff:
 	exit $$failed
 
 # CI
-CI_STEPS := function-rop_slice function-rop_top place-rop_slice equivalence \
+CI_STEPS := reference function-rop_slice function-rop_top place-rop_slice equivalence \
 	early-rop_slice early-rop_top floorcheck-rop_slice
 
 .PHONY: ci

@@ -94,7 +94,7 @@ that rows of two evictions never share a chain cycle.
    * - ``enc_meta_ready``
      - memory side, encoder
      - the update is taken; every later metadata lookup sees it
-   * - ``enc_tiles_valid[3:0]``, ``enc_tiles_surface[7:0]``, ``enc_tiles_tile[95:0]``
+   * - ``enc_tiles_valid[4:0]``, ``enc_tiles_surface[9:0]``, ``enc_tiles_tile[119:0]``
      - encoder, memory side
      - tiles in the encoder, each from the cycle its row 0 is in the encoder's
        input register until its metadata update is taken

@@ -387,6 +387,7 @@ module rop_slice #(
     .reset             (reset),
     .new_quads         (new_quads),
     .pipeline_active   (pipeline_active),
+    .front_active      (|stage_valid),
     .s0_replay         (s0_replay),
     .s0_line           (s0_line),
     .s0_pos            (s0_pos),

@@ -8,6 +8,7 @@ module rop_slice_sequencer #(
   // pipeline
   input  wire [2:0]  new_quads,           // port quads in S0, S1, S2
   input  wire        pipeline_active,     // any quad in S0 to S6
+  input  wire        front_active,        // any quad in S0 to S2
   input  wire        s0_replay,
   input  wire [4:0]  s0_line,
   input  wire [3:0]  s0_pos,
@@ -106,6 +107,11 @@ module rop_slice_sequencer #(
   wire front_clear = input_quiet & ~new_quads[1] & ~new_quads[2];
   wire pipe_clear  = input_quiet & ~pipeline_active;
 
+  // A victim is held by no quad once its line is allocated, so its readout
+  // only needs S2, where quads use the read port. A flushed line may still
+  // be written by a quad in S3 to S6, so a flush waits for the whole pipeline.
+  wire evict_clear = head_job ? (input_quiet & ~front_active) : pipe_clear;
+
   // LINE CHOICES
   wire [31:0] replay_onehot = 32'd1 << replay_line_q;
   wire [31:0] other_filled  = filled_q & ~replay_onehot;
@@ -136,6 +142,9 @@ module rop_slice_sequencer #(
   wire granted    = (state_q == EVICT_REQUEST) & evict_grant;
 
   // NEXT STATE
+  // Replays go first unless the fill hold stops them, in which case a waiting
+  // eviction is done first, so that the slice does not sit out its turn on
+  // the eviction chain.
   reg [2:0] state_next;
 
   always @(*) begin
@@ -147,13 +156,17 @@ module rop_slice_sequencer #(
         end
       end
       DRAIN: begin
-        if (replay_job) begin
+        if (replay_job & ~fill_hold) begin
           if (front_clear) begin
             state_next = REPLAY;
           end
         end else if (evict_job) begin
-          if (pipe_clear) begin
+          if (evict_clear) begin
             state_next = EVICT_REQUEST;
+          end
+        end else if (replay_job) begin
+          if (front_clear) begin
+            state_next = REPLAY;
           end
         end else if (~fill_complete) begin
           state_next = IDLE;
@@ -166,6 +179,8 @@ module rop_slice_sequencer #(
           end else begin
             state_next = IDLE;
           end
+        end else if (fill_hold & evict_job) begin
+          state_next = DRAIN;
         end
       end
       EVICT_REQUEST: begin
@@ -295,7 +310,8 @@ module rop_slice_sequencer #(
 
   // ASSERTIONS
   // Evictions and replays start only with their part of the pipeline empty.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state_q == EVICT_REQUEST) |-> !pipeline_active);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state_q == EVICT_REQUEST) |-> !front_active);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state_q == EVICT_REQUEST) && !job_from_head_q |-> !pipeline_active);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) evict_grant |-> (state_q == EVICT_REQUEST));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) issue |-> !new_quads[0] && !new_quads[1] && !new_quads[2]);
 

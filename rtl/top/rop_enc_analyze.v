@@ -1,6 +1,7 @@
 // Encoder pass one: take the rows from the chain, buffer them, and choose the mode.
 module rop_enc_analyze #(
-  parameter SLOTS = 3
+  parameter SLOTS = 3,
+  parameter ENTRIES = 5
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -14,9 +15,9 @@ module rop_enc_analyze #(
 
   // arrival, with row 0 on the chain
   output wire         arrive,
-  output wire [1:0]   arrive_entry,
+  output wire [2:0]   arrive_entry,
   output reg          address_write,   // with row 0 in the input register
-  output reg  [1:0]   address_entry,
+  output reg  [2:0]   address_entry,
   output wire [23:0]  address,         // bits 31:8 of the tile's first sector
 
   // buffer writes, straight from the chain
@@ -26,7 +27,7 @@ module rop_enc_analyze #(
 
   // decision, with row 7 in stage B
   output reg          decide,
-  output reg  [1:0]   decide_entry,
+  output reg  [2:0]   decide_entry,
   output wire [1:0]   decide_mode,
   output wire [15:0]  decide_widths,
   output wire [2:0]   decide_sectors,  // sectors minus one
@@ -42,7 +43,7 @@ module rop_enc_analyze #(
   // the input register, which lets a slot be granted again in time for one
   // tile every eight cycles.
   reg [2:0]   chain_row;
-  reg [1:0]   chain_entry;
+  reg [2:0]   chain_entry;
   reg         row_valid;               // the input register
   reg [2:0]   row_index;
   reg [255:0] row_data;
@@ -57,12 +58,12 @@ module rop_enc_analyze #(
   always @(posedge clk) begin
     if (!rst_n) begin
       chain_row <= 3'd0;
-      chain_entry <= 2'd0;
+      chain_entry <= 3'd0;
       write_slot <= 2'd0;
     end else if (chain_valid) begin
       chain_row <= chain_row + 3'd1;
       if (chain_row == 3'd7) begin
-        chain_entry <= chain_entry + 2'd1;
+        chain_entry <= (chain_entry == ENTRIES - 1) ? 3'd0 : chain_entry + 3'd1;
         write_slot <= (write_slot == SLOTS - 1) ? 2'd0 : write_slot + 2'd1;
       end
     end
@@ -136,7 +137,7 @@ module rop_enc_analyze #(
 
   reg        a_valid;
   reg [2:0]  a_index;
-  reg [1:0]  a_entry;
+  reg [2:0]  a_entry;
   reg        a_linear;                 // the row steps by one slope
   reg [31:0] a_slope;
   reg [31:0] a_column;                 // P(0, y)

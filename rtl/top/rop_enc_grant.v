@@ -1,6 +1,7 @@
 // Eviction chain grants: one slice at a time, rows of two evictions never on the chain together.
 module rop_enc_grant #(
-  parameter SLOTS = 3
+  parameter SLOTS = 3,
+  parameter ENTRIES = 5
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -9,7 +10,7 @@ module rop_enc_grant #(
   input  wire             slot_release,    // pass two reads the last row of slot release_slot
   input  wire [1:0]       release_slot,
   input  wire             entry_free,      // the entry of the next grant is free
-  output reg  [1:0]       grant_entry,     // entry the next grant takes
+  output reg  [2:0]       grant_entry,     // entry the next grant takes
   output wire             grant
 );
 
@@ -83,10 +84,10 @@ module rop_enc_grant #(
   always @(posedge clk) begin
     if (!rst_n) begin
       grant_slot <= 2'd0;
-      grant_entry <= 2'd0;
+      grant_entry <= 3'd0;
     end else if (grant) begin
       grant_slot <= (grant_slot == SLOTS - 1) ? 2'd0 : grant_slot + 2'd1;
-      grant_entry <= grant_entry + 2'd1;
+      grant_entry <= (grant_entry == ENTRIES - 1) ? 3'd0 : grant_entry + 3'd1;
     end
   end
 

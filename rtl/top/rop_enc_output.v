@@ -8,7 +8,7 @@ module rop_enc_output (
   input  wire [255:0] push_data,
   input  wire [31:0]  push_address,
   input  wire         push_last,
-  input  wire [1:0]   push_entry,
+  input  wire [2:0]   push_entry,
   output wire         full,
 
   output wire         enc_wr_valid,
@@ -19,7 +19,7 @@ module rop_enc_output (
   input  wire         enc_wr_ready,
 
   output wire         written,         // a tile's last beat is taken
-  output wire [1:0]   written_entry
+  output wire [2:0]   written_entry
 );
 
   // The head drives the port. Full is a register output, so the pipeline
@@ -30,11 +30,11 @@ module rop_enc_output (
   reg [255:0] head_data_n;
   reg [31:0]  head_address_n;
   reg         head_last;
-  reg [1:0]   head_entry;
+  reg [2:0]   head_entry;
   reg [255:0] next_data;
   reg [31:0]  next_address;
   reg         next_last;
-  reg [1:0]   next_entry;
+  reg [2:0]   next_entry;
 
   wire pop = enc_wr_valid & enc_wr_ready;
   wire head_load_push = push & ((count == 2'd0) | ((count == 2'd1) & pop));

@@ -1,6 +1,7 @@
 // Encoder pass two: read a buffered tile and pack its mode into write beats.
 module rop_enc_pack #(
-  parameter SLOTS = 3
+  parameter SLOTS = 3,
+  parameter ENTRIES = 5
 ) (
   input  wire             clk,
   input  wire             rst_n,
@@ -15,10 +16,10 @@ module rop_enc_pack #(
   output wire             slot_release,    // the last row of read_slot is read now
 
   // tile parameters by entry
-  input  wire [7:0]       entry_mode,
-  input  wire [63:0]      entry_widths,
-  input  wire [127:0]     entry_base,
-  input  wire [95:0]      entry_address,
+  input  wire [2*ENTRIES-1:0]  entry_mode,
+  input  wire [16*ENTRIES-1:0] entry_widths,
+  input  wire [32*ENTRIES-1:0] entry_base,
+  input  wire [24*ENTRIES-1:0] entry_address,
 
   // beats
   input  wire             beat_full,       // the output holds two beats
@@ -26,7 +27,7 @@ module rop_enc_pack #(
   output wire [255:0]     push_data,
   output wire [31:0]      push_address,
   output wire             push_last,
-  output wire [1:0]       push_entry
+  output wire [2:0]       push_entry
 );
 
   localparam MODE_RAW = 2'd0;
@@ -39,7 +40,7 @@ module rop_enc_pack #(
   wire advance;
 
   // READ
-  reg  [1:0] read_entry;
+  reg  [2:0] read_entry;
   wire       reading = (read_row != 3'd0) | slot_full[read_slot];
 
   assign read = advance & reading;
@@ -49,19 +50,19 @@ module rop_enc_pack #(
     if (!rst_n) begin
       read_slot <= 2'd0;
       read_row <= 3'd0;
-      read_entry <= 2'd0;
+      read_entry <= 3'd0;
     end else if (read) begin
       read_row <= read_row + 3'd1;
       if (read_row == 3'd7) begin
         read_slot <= (read_slot == SLOTS - 1) ? 2'd0 : read_slot + 2'd1;
-        read_entry <= read_entry + 2'd1;
+        read_entry <= (read_entry == ENTRIES - 1) ? 3'd0 : read_entry + 3'd1;
       end
     end
   end
 
   // STAGE M: BANK OUTPUTS
   reg       m_valid;
-  reg [1:0] m_entry;
+  reg [2:0] m_entry;
   reg [2:0] m_row;
 
   always @(posedge clk) begin
@@ -81,7 +82,7 @@ module rop_enc_pack #(
 
   // STAGE 1: ROW CAPTURE
   reg         s1_valid;
-  reg [1:0]   s1_entry;
+  reg [2:0]   s1_entry;
   reg [2:0]   s1_row;
   reg [255:0] s1_data;
 
@@ -148,7 +149,7 @@ module rop_enc_pack #(
   );
 
   reg         s2_valid;
-  reg [1:0]   s2_entry;
+  reg [2:0]   s2_entry;
   reg [2:0]   s2_row;
   reg [1:0]   s2_mode;
   reg [5:0]   s2_width_sum;
@@ -193,7 +194,7 @@ module rop_enc_pack #(
   );
 
   reg         s3_valid;
-  reg [1:0]   s3_entry;
+  reg [2:0]   s3_entry;
   reg [2:0]   s3_row;
   reg [1:0]   s3_mode;
   reg [5:0]   s3_width_sum;
@@ -230,7 +231,7 @@ module rop_enc_pack #(
   reg  [2:0]   beat_index;
   reg          tail_pending;            // the accumulator holds a tile's last beat
   reg  [2:0]   tail_index;
-  reg  [1:0]   tail_entry;
+  reg  [2:0]   tail_entry;
 
   wire         s3_delta = (s3_mode == MODE_DELTA);
   wire         s3_first = (s3_row == 3'd0);
@@ -296,7 +297,7 @@ module rop_enc_pack #(
   wire        push_item = advance & s3_push;
   wire [2:0]  item_index = s3_delta ? index_now : (s3_mode == MODE_RAW) ? s3_row : 3'd0;
   wire        item_last = s3_delta ? (s3_last & !tail_next) : ((s3_mode != MODE_RAW) | s3_last);
-  wire [1:0]  beat_entry = push_tail ? tail_entry : s3_entry;
+  wire [2:0]  beat_entry = push_tail ? tail_entry : s3_entry;
   wire [2:0]  beat_number = push_tail ? tail_index : item_index;
 
   assign push = push_tail | push_item;

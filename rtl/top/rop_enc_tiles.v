@@ -1,40 +1,42 @@
-// Encoder tile table: the four tiles in the encoder, their parameters and metadata updates.
-module rop_enc_tiles (
+// Encoder tile table: the tiles in the encoder, their parameters and metadata updates.
+module rop_enc_tiles #(
+  parameter ENTRIES = 5
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
 
   input  wire         grant,
-  input  wire [1:0]   grant_entry,
+  input  wire [2:0]   grant_entry,
   output wire         entry_free,
 
   input  wire         arrive,
-  input  wire [1:0]   arrive_entry,
+  input  wire [2:0]   arrive_entry,
   input  wire [23:0]  arrive_tile,
   input  wire [1:0]   arrive_surface,
   input  wire         address_write,
-  input  wire [1:0]   address_entry,
+  input  wire [2:0]   address_entry,
   input  wire [23:0]  address,
 
   input  wire         decide,
-  input  wire [1:0]   decide_entry,
+  input  wire [2:0]   decide_entry,
   input  wire [1:0]   decide_mode,
   input  wire [15:0]  decide_widths,
   input  wire [2:0]   decide_sectors,
   input  wire [31:0]  decide_base,
 
   input  wire         written,         // the last beat of a tile is taken
-  input  wire [1:0]   written_entry,
+  input  wire [2:0]   written_entry,
 
-  // parameters for pass two, four entries side by side
-  output wire [7:0]   entry_mode,
-  output wire [63:0]  entry_widths,
-  output wire [127:0] entry_base,
-  output wire [95:0]  entry_address,
+  // parameters for pass two, entries side by side
+  output wire [2*ENTRIES-1:0]  entry_mode,
+  output wire [16*ENTRIES-1:0] entry_widths,
+  output wire [32*ENTRIES-1:0] entry_base,
+  output wire [24*ENTRIES-1:0] entry_address,
 
-  output wire [3:0]   enc_tiles_valid,
-  output wire [7:0]   enc_tiles_surface,
-  output wire [95:0]  enc_tiles_tile,
+  output wire [ENTRIES-1:0]    enc_tiles_valid,
+  output wire [2*ENTRIES-1:0]  enc_tiles_surface,
+  output wire [24*ENTRIES-1:0] enc_tiles_tile,
 
   output wire         enc_meta_valid,
   output wire [1:0]   enc_meta_surface,
@@ -46,17 +48,17 @@ module rop_enc_tiles (
   output wire         enc_busy
 );
 
-  reg  [3:0] busy;                     // from the grant until the metadata update is taken
-  reg  [3:0] listed;                   // from row 0 in the input register
-  reg  [3:0] done;                     // last beat taken
-  reg  [1:0] meta_entry;
-  wire [11:0] entry_sectors;
+  reg  [ENTRIES-1:0]   busy;           // from the grant until the metadata update is taken
+  reg  [ENTRIES-1:0]   listed;         // from row 0 in the input register
+  reg  [ENTRIES-1:0]   done;           // last beat taken
+  reg  [2:0]           meta_entry;
+  wire [3*ENTRIES-1:0] entry_sectors;
 
   wire meta_taken = enc_meta_valid & enc_meta_ready;
 
   genvar e;
   generate
-    for (e = 0; e < 4; e = e + 1) begin : g_entry
+    for (e = 0; e < ENTRIES; e = e + 1) begin : g_entry
       reg [1:0]  surface;
       reg [23:0] tile;
       reg [23:0] tile_address;
@@ -143,11 +145,11 @@ module rop_enc_tiles (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      meta_entry <= 2'd0;
+      meta_entry <= 3'd0;
       ev_evict <= 1'b0;
     end else begin
       if (meta_taken)
-        meta_entry <= meta_entry + 2'd1;
+        meta_entry <= (meta_entry == ENTRIES - 1) ? 3'd0 : meta_entry + 3'd1;
       ev_evict <= meta_taken;
     end
   end

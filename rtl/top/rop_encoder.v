@@ -1,6 +1,7 @@
 // Eviction encoder: grants the chain, buffers each tile and writes it back compressed.
 module rop_encoder #(
-  parameter SLOTS = 3                  // tiles the buffer holds between the passes
+  parameter SLOTS = 3,                 // tiles the buffer holds between the passes
+  parameter ENTRIES = 5                // tiles from grant to metadata update
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -27,9 +28,9 @@ module rop_encoder #(
   output wire [7:0]   enc_meta_byte,
   input  wire         enc_meta_ready,
 
-  output wire [3:0]   enc_tiles_valid,
-  output wire [7:0]   enc_tiles_surface,
-  output wire [95:0]  enc_tiles_tile,
+  output wire [ENTRIES-1:0]    enc_tiles_valid,
+  output wire [2*ENTRIES-1:0]  enc_tiles_surface,
+  output wire [24*ENTRIES-1:0] enc_tiles_tile,
 
   input  wire [127:0] surf_base,
 
@@ -39,13 +40,14 @@ module rop_encoder #(
 
   // GRANTS
   wire       grant;
-  wire [1:0] grant_entry;
+  wire [2:0] grant_entry;
   wire       entry_free;
   wire       slot_release;
   wire [1:0] read_slot;
 
   rop_enc_grant #(
-    .SLOTS (SLOTS)
+    .SLOTS   (SLOTS),
+    .ENTRIES (ENTRIES)
   ) u_grant (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -60,22 +62,23 @@ module rop_encoder #(
 
   // PASS ONE
   wire         arrive;
-  wire [1:0]   arrive_entry;
+  wire [2:0]   arrive_entry;
   wire         address_write;
-  wire [1:0]   address_entry;
+  wire [2:0]   address_entry;
   wire [23:0]  address;
   wire         write;
   wire [2:0]   write_row;
   wire [1:0]   write_slot;
   wire         decide;
-  wire [1:0]   decide_entry;
+  wire [2:0]   decide_entry;
   wire [1:0]   decide_mode;
   wire [15:0]  decide_widths;
   wire [2:0]   decide_sectors;
   wire [31:0]  decide_base;
 
   rop_enc_analyze #(
-    .SLOTS (SLOTS)
+    .SLOTS   (SLOTS),
+    .ENTRIES (ENTRIES)
   ) u_analyze (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -126,13 +129,15 @@ module rop_encoder #(
 
   // TILE TABLE
   wire         written;
-  wire [1:0]   written_entry;
-  wire [7:0]   entry_mode;
-  wire [63:0]  entry_widths;
-  wire [127:0] entry_base;
-  wire [95:0]  entry_address;
+  wire [2:0]   written_entry;
+  wire [2*ENTRIES-1:0]  entry_mode;
+  wire [16*ENTRIES-1:0] entry_widths;
+  wire [32*ENTRIES-1:0] entry_base;
+  wire [24*ENTRIES-1:0] entry_address;
 
-  rop_enc_tiles u_tiles (
+  rop_enc_tiles #(
+    .ENTRIES (ENTRIES)
+  ) u_tiles (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
@@ -176,10 +181,11 @@ module rop_encoder #(
   wire [255:0] push_data;
   wire [31:0]  push_address;
   wire         push_last;
-  wire [1:0]   push_entry;
+  wire [2:0]   push_entry;
 
   rop_enc_pack #(
-    .SLOTS (SLOTS)
+    .SLOTS   (SLOTS),
+    .ENTRIES (ENTRIES)
   ) u_pack (
     .clk           (clk),
     .rst_n         (rst_n),

@@ -1,5 +1,7 @@
 // Fill controller: miss queues, metadata lookups, tile reads, the read table, fill credits and slice holds.
-module rop_fill_ctl (
+module rop_fill_ctl #(
+  parameter ENC_ENTRIES = 5
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -10,9 +12,9 @@ module rop_fill_ctl (
   input  wire [7:0]   req_surface,
   output reg  [3:0]   req_credit,
 
-  input  wire [3:0]   enc_tiles_valid,
-  input  wire [7:0]   enc_tiles_surface,
-  input  wire [95:0]  enc_tiles_tile,
+  input  wire [ENC_ENTRIES-1:0]    enc_tiles_valid,
+  input  wire [2*ENC_ENTRIES-1:0]  enc_tiles_surface,
+  input  wire [24*ENC_ENTRIES-1:0] enc_tiles_tile,
   input  wire [127:0] surf_base,
 
   // metadata lookups
@@ -37,6 +39,7 @@ module rop_fill_ctl (
   input  wire         meta_rd_grant,
   output wire [3:0]   rd_next_id,
   output wire         rd_table_free,
+  output wire         tile_table_room,
 
   // fill beats after the port register
   input  wire         beat_valid,
@@ -69,7 +72,12 @@ module rop_fill_ctl (
   output wire         busy
 );
 
-  localparam integer READ_QUEUE_DEPTH = 4;
+  localparam integer READ_QUEUE_DEPTH = 8;
+
+  // Reads are answered in order, so a metadata read waits behind every tile
+  // read already sent. Five tile reads cover a 24-cycle L2 round trip, and the
+  // tiles looked up beyond them wait here, behind any metadata read.
+  localparam [4:0] TILE_READS_AHEAD = 5'd5;
 
   // MISS QUEUES
   // Two entries for each slice: entry 2s and 2s+1 belong to slice s.
@@ -92,7 +100,7 @@ module rop_fill_ctl (
   generate
     for (e = 0; e < 8; e = e + 1) begin : g_entry
       localparam integer SLICE = e / 2;
-      wire [3:0] held_by;
+      wire [ENC_ENTRIES-1:0] held_by;
 
       if (e % 2 == 0) begin : g_first
         assign q_write[e] = req_valid[SLICE] && !q_valid[e];
@@ -104,7 +112,7 @@ module rop_fill_ctl (
       assign q_missed[e] = result_valid && !result_hit && result_tag == e;
 
       genvar k;
-      for (k = 0; k < 4; k = k + 1) begin : g_held
+      for (k = 0; k < ENC_ENTRIES; k = k + 1) begin : g_held
         assign held_by[k] = enc_tiles_valid[k] && enc_tiles_surface[2*k +: 2] == q_surface[e] && enc_tiles_tile[24*k +: 24] == q_tile[e];
       end
 
@@ -126,9 +134,9 @@ module rop_fill_ctl (
             q_busy[e] <= 1'b1;
           else if (result_valid && result_tag == e)
             q_busy[e] <= 1'b0;
-          // An install never ends in the cycle of a missed lookup, since it
-          // keeps stage A empty for two cycles; if it did, the clear wins and
-          // the entry looks up once more rather than wait for nothing
+          // The clear comes with a fetched sector and with each install. A
+          // miss in the same cycle loses to it, and the entry looks up once
+          // more rather than wait for nothing
           if (wait_clear)
             q_wait[e] <= 1'b0;
           else if (q_missed[e])
@@ -156,7 +164,7 @@ module rop_fill_ctl (
   wire [7:0]  first_above;
   wire [7:0]  first_any;
   reg  [2:0]  lookups_out;
-  reg  [2:0]  rq_count;
+  reg  [3:0]  rq_count;
   reg         found_valid;
   wire        rq_room;
   wire [2:0]  pick_index;
@@ -191,7 +199,7 @@ module rop_fill_ctl (
     end
   end
 
-  assign rq_room = ({1'b0, rq_count} + {1'b0, lookups_out} + {3'd0, found_valid}) < READ_QUEUE_DEPTH[3:0];
+  assign rq_room = ({1'b0, rq_count} + {2'b00, lookups_out} + {4'd0, found_valid}) < READ_QUEUE_DEPTH[4:0];
   assign lookup_form = (|eligible) && rq_room && (!lookup_valid || lookup_ready);
 
   always @(posedge clk) begin
@@ -268,8 +276,8 @@ module rop_fill_ctl (
   wire        rq_push;
   wire        rq_pop;
   wire [23:0] tile_addr;
-  reg  [1:0]  rq_head;
-  reg  [1:0]  rq_tail;
+  reg  [2:0]  rq_head;
+  reg  [2:0]  rq_tail;
   reg  [1:0]  rq_slice [0:READ_QUEUE_DEPTH-1];
   reg  [4:0]  rq_line  [0:READ_QUEUE_DEPTH-1];
   reg  [1:0]  rq_mode  [0:READ_QUEUE_DEPTH-1];
@@ -282,18 +290,18 @@ module rop_fill_ctl (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      rq_count <= 3'd0;
-      rq_head <= 2'd0;
-      rq_tail <= 2'd0;
+      rq_count <= 4'd0;
+      rq_head <= 3'd0;
+      rq_tail <= 3'd0;
     end else begin
       if (rq_push && !rq_pop)
-        rq_count <= rq_count + 3'd1;
+        rq_count <= rq_count + 4'd1;
       else if (!rq_push && rq_pop)
-        rq_count <= rq_count - 3'd1;
+        rq_count <= rq_count - 4'd1;
       if (rq_push)
-        rq_tail <= rq_tail + 2'd1;
+        rq_tail <= rq_tail + 3'd1;
       if (rq_pop)
-        rq_head <= rq_head + 2'd1;
+        rq_head <= rq_head + 3'd1;
     end
   end
 
@@ -307,7 +315,7 @@ module rop_fill_ctl (
     end
   end
 
-  assign tile_rd_valid = rq_count != 3'd0;
+  assign tile_rd_valid = rq_count != 4'd0;
   assign tile_rd_addr = {rq_addr[rq_head], 8'd0};
   assign tile_rd_len = rq_sectors[rq_head][2:0] - 3'd1;
 
@@ -332,6 +340,7 @@ module rop_fill_ctl (
   assign issue = tile_rd_grant || meta_rd_grant;
   assign rd_next_id = issue_ptr;
   assign rd_table_free = table_count != 5'd16;
+  assign tile_table_room = table_count < TILE_READS_AHEAD;
 
   always @(posedge clk) begin
     if (issue) begin
@@ -375,15 +384,15 @@ module rop_fill_ctl (
   // FILL CREDITS
   // Credits are worked out three cycles ahead of the port ("virtual" credits),
   // so that the holds of the tile's slice can rise before the credits leave.
-  // A tile's credits start only when its first beat cannot reach the decoder
-  // within eight cycles of the previous tile's: either eight or more beats lie
-  // between the two first beats, or the previous tile has already arrived.
+  // A tile's credits start only once the previous tile has arrived, so its
+  // first beat cannot reach the decoder within eight cycles of the previous
+  // one. Credits sent earlier would not bring the data sooner, since the L2
+  // slice answers in order, but would stretch the holds over the round trip.
   reg  [3:0]  run_left;
   reg         vcredit;
   reg         credit_d1;
   reg         credit_d2;
-  reg  [3:0]  since_tile;
-  reg  [4:0]  tiles_waiting;
+  reg         tile_waiting;
   reg         entry_meta;
   reg  [3:0]  entry_count;
   reg  [1:0]  start_slice;
@@ -400,7 +409,7 @@ module rop_fill_ctl (
     start_slice <= t_slice[credit_ptr_next];
   end
 
-  assign decoder_clear = entry_meta || since_tile == 4'd8 || tiles_waiting == 5'd0;
+  assign decoder_clear = entry_meta || !tile_waiting;
   assign start = uncredited != 5'd0 && run_left == 4'd0 && decoder_clear;
   assign vcredit_next = start || run_left != 4'd0;
   assign tile_start = start && !entry_meta;
@@ -411,8 +420,7 @@ module rop_fill_ctl (
       vcredit <= 1'b0;
       credit_d1 <= 1'b0;
       credit_d2 <= 1'b0;
-      since_tile <= 4'd8;
-      tiles_waiting <= 5'd0;
+      tile_waiting <= 1'b0;
     end else begin
       if (start)
         run_left <= entry_count - 4'd1;
@@ -422,13 +430,9 @@ module rop_fill_ctl (
       credit_d1 <= vcredit;
       credit_d2 <= credit_d1;
       if (tile_start)
-        since_tile <= 4'd1;
-      else if (vcredit_next && since_tile != 4'd8)
-        since_tile <= since_tile + 4'd1;
-      if (tile_start && !arrival)
-        tiles_waiting <= tiles_waiting + 5'd1;
-      else if (!tile_start && arrival)
-        tiles_waiting <= tiles_waiting - 5'd1;
+        tile_waiting <= 1'b1;
+      else if (arrival)
+        tile_waiting <= 1'b0;
     end
   end
 
@@ -562,7 +566,7 @@ module rop_fill_ctl (
     end
   end
 
-  assign busy = (|q_valid) || lookup_valid || lookups_out != 3'd0 || found_valid || rq_count != 3'd0 || table_count != 5'd0 || vcredit || credit_d1 || credit_d2 || (|hold_source) || (|dist_hold) || miss_events != 4'd0;
+  assign busy = (|q_valid) || lookup_valid || lookups_out != 3'd0 || found_valid || rq_count != 4'd0 || table_count != 5'd0 || vcredit || credit_d1 || credit_d2 || (|hold_source) || (|dist_hold) || miss_events != 4'd0;
 
   // ASSERTIONS
   generate
@@ -593,5 +597,8 @@ module rop_fill_ctl (
 
   table_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_count <= 5'd16 && uncredited <= table_count);
+
+  one_tile_credited: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    arrival |-> tile_waiting);
 
 endmodule

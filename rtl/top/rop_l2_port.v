@@ -42,6 +42,7 @@ module rop_l2_port (
   output wire         meta_rd_grant,
   input  wire [3:0]   rd_next_id,
   input  wire         rd_table_free,
+  input  wire         tile_table_room,
 
   // write requesters
   input  wire         enc_wr_valid,
@@ -84,14 +85,15 @@ module rop_l2_port (
   end
 
   // READ CREDITS AND ARBITRATION
-  // Metadata reads go first: lookups of every slice wait behind one.
+  // Metadata reads go first: lookups of every slice wait behind one. Tile
+  // reads also wait while the fill controller holds enough of them out.
   reg  [4:0] rd_credits;
   wire       rd_can_send;
   wire       rd_send;
 
   assign rd_can_send = (rd_credits != 5'd0) && rd_table_free;
   assign meta_rd_grant = rd_can_send && meta_rd_valid;
-  assign tile_rd_grant = rd_can_send && !meta_rd_valid && tile_rd_valid;
+  assign tile_rd_grant = rd_can_send && tile_table_room && !meta_rd_valid && tile_rd_valid;
   assign rd_send = meta_rd_grant || tile_rd_grant;
 
   always @(posedge clk) begin

@@ -1,5 +1,7 @@
 // Memory side of the top: fill controller, metadata cache, decoder, L2 port and fill bus.
-module rop_memory_side (
+module rop_memory_side #(
+  parameter ENC_ENTRIES = 5
+) (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          scan_en,
@@ -47,9 +49,9 @@ module rop_memory_side (
   input  wire [23:0]   enc_meta_tile,
   input  wire [7:0]    enc_meta_byte,
   output wire          enc_meta_ready,
-  input  wire [3:0]    enc_tiles_valid,
-  input  wire [7:0]    enc_tiles_surface,
-  input  wire [95:0]   enc_tiles_tile,
+  input  wire [ENC_ENTRIES-1:0]    enc_tiles_valid,
+  input  wire [2*ENC_ENTRIES-1:0]  enc_tiles_surface,
+  input  wire [24*ENC_ENTRIES-1:0] enc_tiles_tile,
 
   // control
   input  wire [127:0]  surf_base,
@@ -123,6 +125,7 @@ module rop_memory_side (
   wire         meta_rd_grant;
   wire [3:0]   rd_next_id;
   wire         rd_table_free;
+  wire         tile_table_room;
   wire         beat_valid;
   wire [3:0]   beat_id;
   wire [255:0] beat_data;
@@ -140,7 +143,9 @@ module rop_memory_side (
   wire         arrival;
   wire         fill_busy;
 
-  rop_fill_ctl u_fill_ctl (
+  rop_fill_ctl #(
+    .ENC_ENTRIES (ENC_ENTRIES)
+  ) u_fill_ctl (
     .clk               (clk),
     .rst_n             (rst_n),
     .req_valid         (req_valid),
@@ -171,6 +176,7 @@ module rop_memory_side (
     .meta_rd_grant     (meta_rd_grant),
     .rd_next_id        (rd_next_id),
     .rd_table_free     (rd_table_free),
+    .tile_table_room   (tile_table_room),
     .beat_valid        (beat_valid),
     .beat_id           (beat_id),
     .beat_data         (beat_data),
@@ -297,6 +303,7 @@ module rop_memory_side (
     .meta_rd_grant    (meta_rd_grant),
     .rd_next_id       (rd_next_id),
     .rd_table_free    (rd_table_free),
+    .tile_table_room  (tile_table_room),
     .enc_wr_valid     (enc_wr_valid),
     .enc_wr_addr      (enc_wr_addr),
     .enc_wr_data      (enc_wr_data),

@@ -295,6 +295,16 @@ module rop_meta_cache (
     end
   endgenerate
 
+  // A lookup that misses both ways is answered from the sector buffer when the
+  // buffer holds the word's sector, because the buffer then equals the L2
+  // copy. The miss still opens an install, so that a later update finds the
+  // word in the cache.
+  wire       buffer_hit;
+  wire [7:0] buffer_byte;
+
+  assign buffer_hit = is_lookup && sector_valid && sector_surface == b_surface && sector_index == b_tile[23:5];
+  assign buffer_byte = sector_data[8*b_tile[4:0] +: 8];
+
   // Victim: an invalid way, else a clean one, else alternate
   assign victim1 = valid0 && (!valid1 || (dirty0 && !dirty1) || (dirty0 == dirty1 && victim_toggle));
   assign victim_word = victim1 ? rdata1 : rdata0;
@@ -336,7 +346,7 @@ module rop_meta_cache (
       c_wb <= (is_install && victim_word[48] && victim_word[49]) || (is_flush && flush_dirty);
       result_valid <= is_lookup;
       enc_meta_ready <= is_update && hit;
-      wait_clear <= is_install;
+      wait_clear <= is_install || (fetch_state == FETCH_BEAT && meta_beat_valid);
     end
   end
 
@@ -344,8 +354,8 @@ module rop_meta_cache (
     c_surface <= b_surface;
     c_tile <= b_tile;
     c_set <= b_set;
-    result_hit <= hit;
-    result_byte <= hit_byte;
+    result_hit <= hit || buffer_hit;
+    result_byte <= hit ? hit_byte : buffer_byte;
     result_tag <= b_ltag;
     if (is_install)
       c_wdata <= {14'd0, 1'b0, 1'b1, b_tagword, fetch_bytes};
@@ -375,7 +385,12 @@ module rop_meta_cache (
   wire        sector_hit;
   reg  [31:0] fetch_addr;
 
-  assign fetch_open = c_valid && c_miss && fetch_state == FETCH_IDLE;
+  // The install reads fetch_word as it issues and fetch_bytes in stage B, so
+  // no fetch opens while an install is in stage A or B.
+  wire install_in_pipe;
+
+  assign install_in_pipe = (a_valid && a_kind == OP_INSTALL) || (b_valid && b_kind == OP_INSTALL);
+  assign fetch_open = c_valid && c_miss && fetch_state == FETCH_IDLE && !install_in_pipe;
   assign sector_hit = sector_valid && sector_surface == c_surface && sector_index == c_tile[23:5];
 
   always @(posedge clk) begin
@@ -400,7 +415,7 @@ module rop_meta_cache (
             fetch_state <= FETCH_DONE;
         end
         default: begin
-          if (wait_clear)
+          if (install_go)
             fetch_state <= FETCH_IDLE;
         end
       endcase

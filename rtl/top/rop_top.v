@@ -557,6 +557,10 @@ module rop_top (
   );
 
   // ENCODER
+  // Five tiles cover the 32 cycles from a grant to the metadata update, at
+  // one grant every eight cycles, with one to spare.
+  localparam integer ENC_ENTRIES = 5;
+
   wire         enc_wr_valid;
   wire [31:0]  enc_wr_addr;
   wire [255:0] enc_wr_data;
@@ -568,11 +572,13 @@ module rop_top (
   wire [23:0]  enc_meta_tile;
   wire [7:0]   enc_meta_byte;
   wire         enc_meta_ready;
-  wire [3:0]   enc_tiles_valid;
-  wire [7:0]   enc_tiles_surface;
-  wire [95:0]  enc_tiles_tile;
+  wire [ENC_ENTRIES-1:0]    enc_tiles_valid;
+  wire [2*ENC_ENTRIES-1:0]  enc_tiles_surface;
+  wire [24*ENC_ENTRIES-1:0] enc_tiles_tile;
 
-  rop_encoder u_encoder (
+  rop_encoder #(
+    .ENTRIES (ENC_ENTRIES)
+  ) u_encoder (
     .clk               (clk),
     .rst_n             (core_rst_n[BRANCH_ENCODER]),
     .scan_en           (scan_en),
@@ -602,7 +608,9 @@ module rop_top (
   );
 
   // MEMORY SIDE
-  rop_memory_side u_memory_side (
+  rop_memory_side #(
+    .ENC_ENTRIES (ENC_ENTRIES)
+  ) u_memory_side (
     .clk                (clk),
     .rst_n              (core_rst_n[BRANCH_MEMORY]),
     .scan_en            (scan_en),

@@ -23,9 +23,9 @@ module tb_encoder;
   logic [23:0]  enc_meta_tile;
   logic [7:0]   enc_meta_byte;
   logic         enc_meta_ready = 1'b0;
-  logic [3:0]   enc_tiles_valid;
-  logic [7:0]   enc_tiles_surface;
-  logic [95:0]  enc_tiles_tile;
+  logic [4:0]   enc_tiles_valid;
+  logic [9:0]   enc_tiles_surface;
+  logic [119:0] enc_tiles_tile;
   logic [127:0] surf_base;
   logic         ev_evict;
   logic         enc_busy;
@@ -189,7 +189,7 @@ module tb_encoder;
           $error("metadata update before the last beat");
           errors++;
         end
-        for (int e = 0; e < 4; e++)
+        for (int e = 0; e < 5; e++)
           if (enc_tiles_valid[e] && (enc_tiles_tile[24*e +: 24] == tile.tile) && (enc_tiles_surface[2*e +: 2] == tile.surface))
             listed = 1;
         if (!listed) begin
@@ -234,7 +234,7 @@ module tb_encoder;
         chain_row_count <= (chain_row_count + 1) % 8;
       if (chain_first_q) begin
         automatic bit listed = 0;
-        for (int e = 0; e < 4; e++)
+        for (int e = 0; e < 5; e++)
           if (enc_tiles_valid[e] && (enc_tiles_tile[24*e +: 24] == chain_tile_q) && (enc_tiles_surface[2*e +: 2] == chain_surface_q))
             listed = 1;
         if (!listed) begin

@@ -1,7 +1,10 @@
 // Stand-in for the encoder, with its ports and a few testbench controls.
-module rop_encoder (
+module rop_encoder #(
+  parameter ENTRIES = 5
+) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [3:0]   enc_request,
   output wire [3:0]   enc_grant,
   input  wire         chain_valid,
@@ -19,9 +22,9 @@ module rop_encoder (
   output wire [23:0]  enc_meta_tile,
   output wire [7:0]   enc_meta_byte,
   input  wire         enc_meta_ready,
-  output wire [3:0]   enc_tiles_valid,
-  output wire [7:0]   enc_tiles_surface,
-  output wire [95:0]  enc_tiles_tile,
+  output wire [ENTRIES-1:0]    enc_tiles_valid,
+  output wire [2*ENTRIES-1:0]  enc_tiles_surface,
+  output wire [24*ENTRIES-1:0] enc_tiles_tile,
   input  wire [127:0] surf_base,
   output reg          ev_evict,
   output reg          enc_busy
@@ -41,9 +44,9 @@ module rop_encoder (
   assign enc_meta_surface  = 2'd0;
   assign enc_meta_tile     = 24'd0;
   assign enc_meta_byte     = 8'd0;
-  assign enc_tiles_valid   = 4'd0;
-  assign enc_tiles_surface = 8'd0;
-  assign enc_tiles_tile    = 96'd0;
+  assign enc_tiles_valid   = {ENTRIES{1'b0}};
+  assign enc_tiles_surface = {2*ENTRIES{1'b0}};
+  assign enc_tiles_tile    = {24*ENTRIES{1'b0}};
 
   always @(posedge clk) begin
     if (!rst_n) begin

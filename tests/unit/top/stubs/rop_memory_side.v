@@ -1,7 +1,10 @@
 // Stand-in for the memory side, with its ports and a few testbench controls.
-module rop_memory_side (
+module rop_memory_side #(
+  parameter ENC_ENTRIES = 5
+) (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
   output wire          l2_rd_valid,
   output wire [31:0]   l2_rd_addr,
   output wire [2:0]    l2_rd_len,
@@ -39,9 +42,9 @@ module rop_memory_side (
   input  wire [23:0]   enc_meta_tile,
   input  wire [7:0]    enc_meta_byte,
   output wire          enc_meta_ready,
-  input  wire [3:0]    enc_tiles_valid,
-  input  wire [7:0]    enc_tiles_surface,
-  input  wire [95:0]   enc_tiles_tile,
+  input  wire [ENC_ENTRIES-1:0]    enc_tiles_valid,
+  input  wire [2*ENC_ENTRIES-1:0]  enc_tiles_surface,
+  input  wire [24*ENC_ENTRIES-1:0] enc_tiles_tile,
   input  wire [127:0]  surf_base,
   input  wire [127:0]  meta_base,
   input  wire          meta_flush_request,

@@ -32,8 +32,10 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
-  # Left free, scan_en gets the whole cycle, so that layout builds its tree without racing it
+  # scan_en changes only between shift and capture, on the tester's 10 ns
+  # cycle, so layout bounds its tree by that cycle and keeps the usual hold check
   set_input_delay 0 -clock clk [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # Every port is registered on both sides, and the top's register sits within

@@ -39,6 +39,9 @@ set_load 4 [all_outputs]
 if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
   # Left free, the scan controls get the whole cycle, so that layout builds their trees without racing them
   set_input_delay 0 -clock clk [get_ports {scan_en scan_mode}]
+  # scan_en changes only between shift and capture, on the tester's 10 ns
+  # cycle, so layout bounds its tree by that cycle and keeps the usual hold check
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -159,10 +159,98 @@ if {$level eq "rop_slice"} {
   set encoder_height [expr {double([$encoder getHeight]) / $dbu}]
   set encoder_banks [instances_by_index $encoder_master 2]
   place_stack [dict values $encoder_banks] $column_x0 [expr {$band_centre - $encoder_height}] MY
+
+  # CODEC FENCE
+  # The codec is held to the column over the whole core height, under the L2
+  # pins. Otherwise the wires to the control registers at the west edge and to
+  # the slices draw it out along the north strip, and its own deep paths cross
+  # the die. The fence keeps every other cell out, so it holds the codec's
+  # logic as well as its registers.
+  set region [odb::dbRegion_create $block codec]
+  odb::dbBox_create $region [expr {round($column_x0 * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+
+  # Registers and macros of the codec units are members by name, and a clock
+  # gate goes with the registers that it clocks
+  proc in_codec {name} {
+    global codec_units codec_outside
+    set inside 0
+    foreach pattern $codec_units {
+      if {[string match $pattern $name]} {
+        set inside 1
+      }
+    }
+    foreach pattern $codec_outside {
+      if {[string match $pattern $name]} {
+        set inside 0
+      }
+    }
+    return $inside
+  }
+  set owner [dict create]
+  set front {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC)} [$master getName]]} {
+      dict set owner $inst [in_codec [$inst getName]]
+      lappend front $inst
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set inside [in_codec [$gate getName]]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[dict exists $owner [$iterm getInst]]} {
+        set inside [dict get $owner [$iterm getInst]]
+        break
+      }
+    }
+    dict set owner $gate $inside
+    lappend front $gate
+  }
+
+  # Logic joins the unit of the nearest register that it feeds, searched back
+  # from every register at once
+  while {[llength $front] > 0} {
+    set next {}
+    foreach inst $front {
+      set inside [dict get $owner $inst]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          set driver [$source getInst]
+          if {[$source getIoType] eq "OUTPUT" && ![dict exists $owner $driver]} {
+            dict set owner $driver $inside
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set members 0
+  set member_area 0.0
+  dict for {inst inside} $owner {
+    if {$inside} {
+      $region addInst $inst
+      incr members
+      set master [$inst getMaster]
+      if {![$master isBlock]} {
+        set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      }
+    }
+  }
+  puts [format "codec fence: column %.1f um wide, %d cells of %.0f um2 and the macros" \
+    [expr {$core_x1 - $column_x0}] [expr {$members - 4}] $member_area]
 }
 check_macros
 
 # TAPS
+# The rows are cut around each macro's halo, so that no cell can be legalized
+# into a keep-out.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -180,8 +268,10 @@ if {[info exists clock_port]} {
     -force_to_die_boundary
   lappend planned $clock_port
 }
+# A stretch marked spread takes its bus bit by bit at equal steps, lowest bit
+# first, since nothing placed yet draws these pins to any point.
 foreach {prefix span} $pin_spans {
-  lassign $span edge from to
+  lassign $span edge from to spread
   set names {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -190,8 +280,23 @@ foreach {prefix span} $pin_spans {
     }
   }
   set length [dict get $die_size $edge]
-  set_io_pin_constraint -pin_names $names \
-    -region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
+  if {$spread eq "spread"} {
+    set names [lsort -dictionary $names]
+    set count [llength $names]
+    for {set index 0} {$index < $count} {incr index} {
+      set along [expr {($from + ($to - $from) * ($index + 0.5) / $count) * $length}]
+      switch $edge {
+        left   { set location [list 0 $along]; set layer $pin_layer_horizontal }
+        right  { set location [list $die_width $along]; set layer $pin_layer_horizontal }
+        bottom { set location [list $along 0]; set layer $pin_layer_vertical }
+        top    { set location [list $along $die_height]; set layer $pin_layer_vertical }
+      }
+      place_pin -pin_name [lindex $names $index] -layer $layer -location $location -force_to_die_boundary
+    }
+  } else {
+    set_io_pin_constraint -pin_names $names \
+      -region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
+  }
   lappend planned {*}$names
 }
 foreach {edge prefixes} $pin_edges {

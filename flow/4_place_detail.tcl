@@ -6,8 +6,11 @@ read_constraints
 set_layers
 
 # REPAIR
+# Slew repair alone leaves long wires with chains of small buffers, and deep
+# logic unsized, so setup is repaired too, with ideal clocks
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGALIZATION
 detailed_placement
@@ -31,6 +34,22 @@ report_worst_slack -max >> $results/4_place_detail.summary.rpt
 report_worst_slack -min >> $results/4_place_detail.summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/4_place_detail.summary.rpt
 report_design_area >> $results/4_place_detail.summary.rpt
+
+# FUNC
+# The flow leaves the scan controls free. The stage's figures of record are
+# those of the functional mode, with the scan controls held as its constraints
+# hold them.
+set_case_analysis 0 [get_ports scan_en]
+if {[llength [get_ports -quiet scan_mode]] > 0} {
+  set_case_analysis 0 [get_ports scan_mode]
+}
+report_tns > $results/4_place_detail.func.rpt
+report_wns >> $results/4_place_detail.func.rpt
+report_worst_slack -max >> $results/4_place_detail.func.rpt
+report_worst_slack -min >> $results/4_place_detail.func.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  >> $results/4_place_detail.func.rpt
+report_checks -path_delay min -group_path_count 5 >> $results/4_place_detail.func.rpt
 
 # RESULT
 write_db $results/4_place_detail.odb

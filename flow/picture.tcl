@@ -33,4 +33,9 @@ if {$level eq "rop_slice"} {
 read_def $def
 
 # PICTURE
-save_image -width 1600 $image
+# Cells and macros without the supply grid, which would hide them. The image
+# is drawn large enough that the cells show, then scaled down and given a
+# small palette, which keeps it to about 100 kB.
+set width [expr {$level eq "rop_top" ? 2400 : 700}]
+save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $image
+exec convert $image -resize 60% -colors 64 PNG8:$image

@@ -2,30 +2,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-# FLOPS
-# Flops are taken in a serpentine through horizontal bands and cut into equal
-# chains
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
-  }
-}
-set bands [expr {4 * $scan_chains}]
-set band_height [expr {double([$core dy]) / $bands}]
-set keyed {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  set band [expr {int(($y - [$core yMin]) / $band_height)}]
-  set along [expr {$band % 2 ? [$core xMax] - $x : $x - [$core xMin]}]
-  lappend keyed [list $band $along [$inst getName] $inst]
-}
-set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }]
-
 # HEADS AND TAILS
 # A chain's head is the net that feeds its first SI, and its tail the port
 # net that its last QN drives. A slice's scan_out on the port net, at the
-# top, moves to a new head net with any buffers that placement put after it.
+# top, moves to a new head net, and any buffers that placement put after it go.
 # A port left undriven or tied loses its driver, and the buffers that
 # placement put there go.
 proc output_on {net} {
@@ -67,9 +47,25 @@ proc chain_ends {index} {
   }
 
   if {$source ne "" && [[[$source getInst] getMaster] isBlock]} {
-    $driver disconnect
+    # The block's own pin heads the chain, and the buffers that placement put
+    # after it on the way to the port go with their nets
+    set released {}
+    foreach inst $chain_buffers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $tail} {
+          lappend released [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    $source disconnect
     set head [odb::dbNet_create $block scan_head_$index]
-    $driver connect $head
+    $source connect $head
+    foreach net [lsort -unique $released] {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
   } elseif {$source eq ""} {
     # The port net's driver lets go of it, and those of its buffers that
     # drive nothing else go, but never a tie that other pins share
@@ -92,17 +88,107 @@ proc chain_ends {index} {
   return [list $head $tail]
 }
 
+# BANDS
+# Each chain takes one horizontal band of the core with an equal share of the
+# scan flops. The band order follows the height of the chains' scan_out ports,
+# so that a chain ends beside its own port where the ports stand on a side
+# edge.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $y $x [$inst getName] $inst]
+  }
+}
+set flops [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $flops]]]
+set total [llength $flops]
+
+proc pin_centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set ends {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [chain_ends $chain] head tail
+  dict set ends $chain [list $head $tail]
+  lappend tails [list [lindex [pin_centre [$block findBTerm "scan_out\[$chain\]"]] 1] $chain]
+}
+set band_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $tails]] { lindex $entry 1 }]
+
+# SERPENTINE
+# A band is walked in rows, the first row on the side of the chain's head and
+# the last on the side of its tail. About the square root of the band's flops
+# times its height over its width, the row count keeps the walk short, and it
+# is made odd or even so that the walk ends on the tail's side.
+proc serpentine {members head_xy tail_xy} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [$core xMin]
+  set x1 [$core xMax]
+  set middle [expr {($x0 + $x1) / 2}]
+  set y0 [lindex $members 0 0]
+  set y1 [lindex $members end 0]
+  set height [expr {max($y1 - $y0, 1)}]
+  set rows [expr {max(1, round(sqrt([llength $members] * double($height) / ($x1 - $x0))))}]
+  set head_west [expr {[lindex $head_xy 0] < $middle}]
+  set tail_west [expr {[lindex $tail_xy 0] < $middle}]
+  if {($rows % 2 == 1) != ($head_west != $tail_west)} {
+    incr rows
+  }
+  set upward [expr {[lindex $head_xy 1] <= ($y0 + $y1) / 2}]
+  set keyed {}
+  foreach member $members {
+    lassign $member y x name inst
+    set row [expr {min($rows - 1, int(double($y - $y0) / $height * $rows))}]
+    if {!$upward} {
+      set row [expr {$rows - 1 - $row}]
+    }
+    set eastward [expr {($row % 2 == 0) == $head_west}]
+    set along [expr {$eastward ? $x - $x0 : $x1 - $x}]
+    lappend keyed [list $row $along $name $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }
+}
+
 # STITCH
 # Chain i runs from scan_in[i] to scan_out[i]. At the top it passes the
 # slices in a row as the netlist joins them, and takes the top's own flops on
 # its way to scan_out[i]. SDFH has QN only, so the chain inverts at each flop.
-set total [llength $ordered]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lassign [chain_ends $chain] head tail
-  set first [expr {$chain * $total / $scan_chains}]
-  set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-  foreach inst [lrange $ordered $first $last] {
+set band 0
+foreach chain $band_order {
+  lassign [dict get $ends $chain] head tail
+  set first [expr {$band * $total / $scan_chains}]
+  set last [expr {($band + 1) * $total / $scan_chains - 1}]
+  incr band
+  set head_driver [output_on $head]
+  if {$head_driver eq ""} {
+    set head_driver [lindex [$head getBTerms] 0]
+  }
+  set head_xy [pin_centre $head_driver]
+  set tail_xy [pin_centre [lindex [$tail getBTerms] 0]]
+  # The flops nearest the head and the tail take the chain's ends, so that the
+  # links to the slice or port before it and to its port stay short whatever
+  # the band holds
+  set members [lrange $flops $first $last]
+  set tips {}
+  foreach point [list $head_xy $tail_xy] {
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      lassign [lindex $members $index] y x
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lappend tips [lindex $members $best 3]
+    set members [lreplace $members $best $best]
+  }
+  set ordered [list [lindex $tips 0] {*}[serpentine $members $head_xy $tail_xy] [lindex $tips 1]]
+  foreach inst $ordered {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
       $scan_input disconnect
@@ -120,8 +206,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
   [$buffer findITerm A] connect $head
   [$buffer findITerm Y] connect $tail
-  $buffer setLocation {*}[[lindex $ordered $last] getLocation]
+  $buffer setLocation {*}[[lindex $ordered end] getLocation]
   $buffer setPlacementStatus PLACED
-  puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+  puts "scan: chain $chain has [llength $ordered] flops"
 }
 global_connect

@@ -53,3 +53,62 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates it infers low. Every gate
+# takes scan_en instead, so that it is held open in shift. The tie cells, and
+# any buffers behind them, that are then left driving nothing go.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set reconnected 0
+set released {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    if {![tied [$inst getName]/SE]} {
+      error "scan swap: [$inst getName]/SE is on [$net getName], neither scan_en nor a tie"
+    }
+    $test_enable disconnect
+    if {$net ni $released} {
+      lappend released $net
+    }
+  }
+  $test_enable connect $scan_enable
+  incr reconnected
+}
+
+set removed 0
+while {[llength $released] > 0} {
+  set net [lindex $released 0]
+  set released [lrange $released 1 end]
+  set driver [driver_of $net]
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      set input [$iterm getNet]
+      $iterm disconnect
+      lappend released $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "scan swap: $reconnected clock gates moved onto scan_en, $removed cells left driving nothing removed"

@@ -71,12 +71,14 @@ proc spot_is_free {x y} {
   return 0
 }
 
+# Spots keep a row and a few sites clear of the square's far edges, so that
+# legalization leaves each spare in its own square.
 set squares {}
 for {set y [$core yMin]} {$y < [$core yMax]} {incr y $step} {
   for {set x [$core xMin]} {$x < [$core xMax]} {incr x $step} {
     set spots {}
-    for {set sy [expr {$y + 540}]} {$sy < min($y + $step, [$core yMax])} {incr sy 1620} {
-      for {set sx [expr {$x + 500}]} {$sx < min($x + $step, [$core xMax])} {incr sx 2000} {
+    for {set sy [expr {$y + 540}]} {$sy < min($y + $step - 1620, [$core yMax])} {incr sy 1620} {
+      for {set sx [expr {$x + 500}]} {$sx < min($x + $step - 3000, [$core xMax])} {incr sx 2000} {
         if {[spot_is_free $sx $sy]} {
           lappend spots [list $sx $sy]
         }
@@ -117,6 +119,16 @@ foreach pin $spare_clock_pins {
   lappend other_clocks $net $marked
 }
 
+# FENCES
+# A spare that stands inside a fence joins it, or legalization would push it
+# out of the fence's squares
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # PLACE
 # Logic spares and their ties are dont_touch. Spare flops stay free, so that
 # the tree builder takes them onto clock leaves, and the scan stitch puts them
@@ -150,6 +162,12 @@ foreach square $squares {
     lassign [lindex $spots [expr {$spot * [llength $spots] / $cell_count}]] sx sy
     $inst setLocation $sx $sy
     $inst setPlacementStatus PLACED
+    foreach fence $fences {
+      lassign $fence region x0 y0 x1 y1
+      if {$sx >= $x0 && $sx < $x1 && $sy >= $y0 && $sy < $y1} {
+        $region addInst $inst
+      }
+    }
     incr spot
     set master [$inst getMaster]
     if {$inst eq $tie} {

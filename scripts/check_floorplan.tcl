@@ -66,19 +66,42 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Cells, taps, spares and macros over the core, as sign-off counts it
-set area 0.0
+# At the slice, cells, taps, spares and macros over the core, as sign-off
+# counts it. At the top the slices would make up most of that figure, so the
+# top's own cells are counted over the rows left to them outside the blocks
+# and their halos, and sign-off's figure is shown beside it.
+set cell_area 0.0
+set block_area 0.0
+set kept_out 0.0
+set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER}} {
     continue
   }
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + $area}]
+    set box [$inst getBBox]
+    set kept_out [expr {$kept_out + double(min([$box xMax] + $halo, $core_x1) - max([$box xMin] - $halo, $core_x0)) *
+      (min([$box yMax] + $halo, $core_y1) - max([$box yMin] - $halo, $core_y0))}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
-set utilization [expr {$area / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set signoff_utilization [expr {($cell_area + $block_area) / $core_area}]
 lassign $utilization_band low high
+if {$utilization_counts eq "rows"} {
+  set utilization [expr {$cell_area / ($core_area - $kept_out)}]
+  set text [format "%.3f of the rows outside the blocks and halos (%.3f of the core with the blocks)" \
+    $utilization $signoff_utilization]
+} else {
+  set utilization $signoff_utilization
+  set text [format "%.3f of the core" $utilization]
+}
 verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.3f of the core, planned %.2f to %.2f" $utilization $low $high]
+  [format "%s, planned %.2f to %.2f" $text $low $high]
 
 # ASPECT
 if {$level eq "rop_slice"} {
@@ -359,6 +382,106 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set unchained [llength [lsearch -all -exact [dict values $scan_flops] 0]]
 verdict chains [expr {[llength $broken] == 0 && $unchained == 0}] \
   "$scan_chains chains of $lengths scan flops, $unchained scan flops off the chains [lrange $broken 0 3]"
+
+# CLOCK GATES
+# Every clock gate takes its test enable from scan_en, through the buffers and
+# pairs of inverters that repair may have put in, so that shift opens it
+proc enable_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [list [[lindex $ports 0] getName] $inverted]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list "no driver" $inverted]
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB|CKBUF)} $master]} {
+      return [list [$driver getName] $inverted]
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [list "no driver" $inverted]
+}
+set gates 0
+set stray {}
+foreach inst $cells {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    lappend stray "[$inst getName]/SE open"
+    continue
+  }
+  lassign [enable_source $net] source inverted
+  if {$source ne "scan_en" || $inverted} {
+    lappend stray "[$inst getName]/SE from [expr {$inverted ? "inverted " : ""}]$source"
+  }
+}
+verdict clock_gates [expr {[llength $stray] == 0}] \
+  "$gates clock gates, [llength $stray] with the test enable off scan_en [lrange $stray 0 4]"
+
+# SPARES
+# Every square of the spare grid with a tenth or more of its area in rows
+# holds at least one spare of each kind, counted where the spares stand
+set spare_masters {NAND2x1 NOR2x1 XOR2x1 INVx1 AO22x1 BUFx2 SDFHx1}
+set step [expr {round($spare_square * $dbu)}]
+set row_area [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_y [expr {([$box yMin] - $core_y0) / $step}]
+  for {set column [expr {([$box xMin] - $core_x0) / $step}]} {$core_x0 + $column * $step < [$box xMax]} {incr column} {
+    set x0 [expr {max([$box xMin], $core_x0 + $column * $step)}]
+    set x1 [expr {min([$box xMax], $core_x0 + ($column + 1) * $step)}]
+    dict incr row_area $column,$row_y [expr {($x1 - $x0) * [$box dy]}]
+  }
+}
+set held [dict create]
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set column [expr {(([$box xMin] + [$box xMax]) / 2 - $core_x0) / $step}]
+  set row_y [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y0) / $step}]
+  regsub {_ASAP7.*} [[$inst getMaster] getName] {} kind
+  dict set held $column,$row_y,$kind 1
+}
+set squares 0
+set short {}
+dict for {square area} $row_area {
+  if {$area < 0.1 * $step * $step} {
+    continue
+  }
+  incr squares
+  set missing {}
+  foreach kind $spare_masters {
+    if {![dict exists $held $square,$kind]} {
+      lappend missing $kind
+    }
+  }
+  if {[llength $missing] > 0} {
+    lappend short "square $square lacks $missing"
+  }
+}
+verdict spares [expr {$squares > 0 && [llength $short] == 0}] \
+  "$squares squares of $spare_square um with rows, [llength $short] short of a kind [lrange $short 0 3]"
 
 # ROUTING LAYERS
 # The flow's top signal layer and the grid's top layer are the specification's,

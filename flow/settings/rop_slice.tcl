@@ -50,5 +50,6 @@ set spare_clock_pins {}         ;# clk only: spares follow the clock port's net
 set scan_chains 8
 
 # CHECKS
+set utilization_counts core     ;# cells and macros over the core, as sign-off counts it
 set utilization_band {0.50 0.56}
 set aspect_tolerance 0.05

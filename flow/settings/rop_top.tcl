@@ -7,9 +7,13 @@ set core_margin 1.08            ;# die edge to core, four rows
 set die_step_x 0.432
 set die_step_y 2.16
 set channel_width 10.0          ;# the specification's widest channel
-set codec_width 45.0
-set south_strip 18.0            ;# about 500 quad wires across the distributor
-set north_strip 34.0            ;# about 600 bus wires against 1,300 tracks on M4 and M6
+# The codec column takes the codec's 6,700 um2 at about 63% of the rows left
+# beside its memories, which needs 62 um. The width of 2.5 times the height
+# then rounds it to 62.4 um. The strips are sized by the wires of the trial
+# route at their busiest cut, against their M4 and M6 tracks.
+set codec_width 62.0
+set south_strip 18.0            ;# about 500 quad crossbar wires against 668 tracks
+set north_strip 34.0            ;# about 1,000 bus wires against 1,298 tracks
 set slice_master rop_slice
 set slice_count 4
 set core_aspect_target 2.5      ;# width over height
@@ -22,6 +26,11 @@ set meta_master fakeram_256x64
 set encoder_master fakeregfile_64x64
 set macro_halo 2.0
 
+# The units held to the codec column, by instance name. The fill bus stays
+# out, since its lanes stand at the slices' north edges.
+set codec_units {u_encoder.* u_memory_side.*}
+set codec_outside {u_memory_side.u_fill_bus.*}
+
 # PINS
 set pin_edges {
   bottom {quad_ clk}
@@ -29,9 +38,15 @@ set pin_edges {
   left   {ctl_ rst_n scan_}
 }
 # The quad pins group along the middle of the south edge, and the clock
-# enters at its centre.
+# enters at its centre. The L2 port stands over the codec column, which
+# holds its logic, and the east end of slice 3. The scan inputs stand at the
+# foot of the west edge beside slice 0's scan pins, and the scan outputs are
+# spread up the edge, one beside each chain's band.
 set pin_spans {
-  quad_ {bottom 0.25 0.75}
+  quad_    {bottom 0.25 0.75}
+  l2_      {top 0.80 1.00}
+  scan_in  {left 0.05 0.15}
+  scan_out {left 0.10 0.95 spread}
 }
 set clock_port clk
 set pin_layer_horizontal M4
@@ -58,6 +73,7 @@ set spare_clock_pins {u_clock_divider.u_gate.u_icg/GCLK}
 set scan_chains 8
 
 # CHECKS
-# Utilization counts the slices as macros
-set utilization_band {0.0 0.70}
+# The top's own cells over the rows outside the slices, memories and halos
+set utilization_counts rows
+set utilization_band {0.25 0.40}
 set aspect_tolerance 0.10

@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
+001_slice_first_placement,rop_slice,3_place_global,-159.2,-43117,,0,not routed,7870,0.53 of core,7b45bd3 with the inherited flow
+001_slice_first_placement,rop_slice,4_place_detail,52.7,0,-6.5,,not routed,7893,0.54 of core,7b45bd3 with the inherited flow
+002_top_first_placement,rop_top,3_place_global,-5071.5,-45187394,,336 gcell edges,not routed,74487,0.70 of core,7b45bd3 with the inherited flow
+002_top_first_placement,rop_top,4_place_detail,-698.2,-40672,,,not routed,74712,0.71 of core,7b45bd3 with the inherited flow
+003_top_pins_and_chains,rop_top,4_place_detail,-421.8,-23407,-6.6,0,not routed,74644,0.71 of core,scan_en bounded; L2 pins; chains by band; stage 3 legalized
+004_top_register_fence,rop_top,4_place_detail,-297.4,-59643,-6.7,148401 tracks,not routed,75309,0.71 of core,codec registers fenced to the column
+005_top_logic_fence,rop_top,4_place_detail,-179.4,-6185,-6.7,0,not routed,74764,0.71 of core,codec registers and logic fenced
+005_top_logic_fence,rop_top,4_place_detail,-337.3,-12939,,4 tracks,not routed,74425,0.70 of core,comparison: no fence and placement density 0.65
+006_top_placed,rop_top,3_place_global,-732.2,-6399,,0,not routed,74673,0.305 of own rows,working tree on e21d401; column fence; L2 pins 80-100%; chain ends; spares in fence
+006_top_placed,rop_top,4_place_detail,69.2,0,-6.7,,not routed,74918,0.305 of own rows,working tree on e21d401; setup repair after slew repair
+006_top_placed,rop_top,4_place_detail,26.9,0,-6.8,0,not routed,,,comparison on the previous RTL: placement seed 2
+007_slice_placed,rop_slice,3_place_global,-0.4,-0.4,,0,not routed,7890,0.535 of core,working tree on e21d401; scan_en bounded; stage 3 legalized
+007_slice_placed,rop_slice,4_place_detail,55.6,0,-6.7,,not routed,7917,0.54 of core,working tree on e21d401; setup repair after slew repair
+007_slice_placed,rop_slice,4_place_detail,54.9,0,-5.7,,not routed,,,comparison on the previous RTL: placement seed 2
+007_slice_placed,rop_slice,4_place_detail,46.2,0,-6.4,,not routed,,,comparison on the previous RTL: placement seed 3

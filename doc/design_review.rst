@@ -48,8 +48,8 @@ covers the finding now. Bench runs are named by their plusargs.
      - high
      - One 256-bit eviction bus chained through a register and mux at each
        slice's edge.
-     - global route of the top with no overflow in the north strip (pending,
-       first full pass)
+     - trial global route of the placed top with no overflow in the north
+       strip (run 006); the full route is pending
    * - 5
      - The parts sum to 445 x 180 um in a 440 x 178 um outline, slices 1 and 2
        stand 45 um apart, and an 8 um south strip cannot carry the quad
@@ -58,7 +58,8 @@ covers the finding now. Bench runs are named by their plusargs.
      - Codec column at the east end beyond a 10 um channel; strips sized from
        their wire counts.
      - floorplan check of channels, aspect and pin sides on the placed top;
-       top global route (pending, first full pass)
+       trial global route with no overflow (run 006); the full route is
+       pending
    * - 6
      - With one stop cycle for all slices, a nearer slice's first fill row
        meets the last quad on a bank write port, or the farthest slice misses

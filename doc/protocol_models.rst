@@ -37,12 +37,12 @@ models are not run in CI.
    * - ``pipeline.m``, one top register
      - 6,211,878
      - 12,557,361
-     - 83 s
+     - 84 s
      - no error, every cover reached
    * - ``pipeline.m``, contract timing
      - 8,875,220
      - 17,864,454
-     - 126 s
+     - 119 s
      - no error, every cover reached
    * - 13 broken variants
      -
@@ -152,7 +152,10 @@ of the specification.
    this is 6 quads, or 7 if the ready register samples the count before the
    cycle's allocation. The model keeps writebacks in a list of their own. If
    a writeback takes a queue entry, as the plan has it, each of these quads
-   can bring one, and the window counts 12 entries of the 16.
+   can bring one, and the window counts 12 entries of the 16. The RTL keeps
+   writebacks apart too, and counts the same quads from its own free count,
+   which already leaves out the port quads in S0 to S2; in that accounting
+   the window is 5 (see the specification's miss queue section).
 #. A replay counts as in flight from S0. A victim must have no replay in S0 or
    S1 and no quad or replay in S2 to S6. The pipeline model found a quad that
    was already in flight when the fill ended reaching S1 just after the last

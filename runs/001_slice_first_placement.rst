@@ -48,10 +48,10 @@ Fix
      - after (run 007)
    * - worst slack at global placement
      - -159.2 ps
-     - +30.7 ps
+     - -0.4 ps
    * - worst slack after detailed placement
      - +52.7 ps
-     - +50.6 ps
+     - +55.6 ps
    * - cells in halos
      - 125
      - 0

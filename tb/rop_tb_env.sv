@@ -97,6 +97,8 @@ package rop_tb_env;
     bit     hold_writes = 1'b0;             // withhold write credits
     bit     whole_read_credits = 1'b0;      // start a read only when every fill credit it needs is held
     int     release_cycles = 16;            // first credits this many cycles after rst_n rises
+    bit     slow_reads [logic [31:0]];      // reads of these addresses take slow_extra cycles more
+    int     slow_extra = 0;
     int     credit_limit = 16;
     int     outstanding = 0;                // reads not yet answered in full
     int     errors = 0;
@@ -191,6 +193,7 @@ package rop_tb_env;
     int unsigned burst_key = 0;
     int          burst_next = 0;
     int          tile_fill_gap_min = 1000;
+    int unsigned written_back [$];                // tiles whose write-back ended, in order
 
     function new(rop_tb_report report, rop_tb_random random, rop_tb_memory memory);
       this.report = report;
@@ -626,6 +629,7 @@ package rop_tb_env;
           burst_length[key] = burst_next;
           read_expect[key] = burst_next;
           tile_writes++;
+          written_back.push_back(key);
         end
       end else if (meta_owner.exists(address[31:5])) begin
         if (in_burst)

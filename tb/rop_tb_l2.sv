@@ -147,6 +147,8 @@ module rop_tb_l2 (
         request.count = 4'(rd_len) + 4'd1;
         request.address = rd_addr;
         request.due = cycle + longint'(state.latency);
+        if (state.slow_reads.exists(rd_addr))
+          request.due += longint'(state.slow_extra);
         for (int k = 0; k < 8; k++)
           request.data[256*k +: 256] = (k < int'(request.count)) ? memory.peek(rd_addr + 32'(32 * k)) : '0;
         reads.push_back(request);

@@ -463,6 +463,48 @@ package rop_tb_seq;
       finish_checks();
     endtask
 
+    // QUEUE ENTRY REUSE
+    // In each slice, count quads to a new tile take the miss queue's first count entries, and one quad
+    // to a second new tile takes the next. The second tile's read is held long in the L2 slice, so the
+    // first tile fills and replays and frees its entries, and further quads to the second tile, all on
+    // one pixel under a replace state, then take the low entries. The pixel ends with the last quad's
+    // color only if the second tile's quads replay in program order, whatever entries they hold.
+    task queue_reuse(int state);
+      int reads_before;
+      longint start;
+      int index;
+      int pos;
+      report.phase = "queue reuse";
+      index = 300;
+      l2.slow_extra = 200;
+      for (int count = 1; count <= 10; count++) begin
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, index), KIND_MIXED);
+          sb.prepare(0, slice_tile(s, index + 1), KIND_MIXED);
+          l2.slow_reads[sb.key_tile_address(sb.key_of(0, slice_tile(s, index + 1)))] = 1'b1;
+        end
+        reads_before = sb.tile_reads;
+        for (int k = 0; k < count; k++)
+          for (int s = 0; s < 4; s++)
+            stim.push_lane(make_lane(state, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+        stim.push_pending();
+        start = vif.cycle;
+        while (sb.tile_reads < reads_before + 4 && vif.cycle - start < 2000)
+          @(negedge vif.clk);
+        pos = rng.below(16);
+        for (int s = 0; s < 4; s++)
+          stim.push_lane(make_lane(state, slice_tile(s, index + 1), pos, rng.color4(), 4'hF));
+        stim.push_pending();
+        cycles(l2.latency + 80);
+        for (int k = 0; k < count; k++)
+          for (int s = 0; s < 4; s++)
+            stim.push_lane(make_lane(state, slice_tile(s, index + 1), pos, rng.color4(), 4'hF));
+        wait_idle();
+        index += 2;
+      end
+      l2.slow_reads.delete();
+    endtask
+
     // Same-pixel quads to missing tiles, fills back to back to one slice against a stream of hits,
     // and plane tiles back to back at the shortest L2 latency
     task test_fills();
@@ -493,6 +535,8 @@ package rop_tb_seq;
           stim.push_lane(make_lane(2, slice_tile(s, index), pos, rng.color4(), 4'hF));
         end
       wait_idle();
+
+      queue_reuse(0);
 
       report.phase = "fill stop";
       l2.latency = 1;
@@ -539,6 +583,87 @@ package rop_tb_seq;
       finish_checks();
     endtask
 
+    // Tiles whose metadata words all fall in one set of the metadata cache, with tags (tile bits
+    // 23:10) that differ from the first one in each single bit, and one that differs in all of them.
+    // The first tag keeps tag bits 8 and 9 clear, so that surfaces 0 and 3 never share a tile block.
+    localparam logic [13:0] CONFLICT_TAG = 14'h2C5B;
+
+    function logic [23:0] conflict_tile(int j, int slice);
+      logic [13:0] tag;
+      if (j == 0)
+        tag = CONFLICT_TAG;
+      else if (j <= 14)
+        tag = CONFLICT_TAG ^ (14'd1 << (j - 1));
+      else
+        tag = ~CONFLICT_TAG;
+      return {tag, 10'(slice)};
+    endfunction
+
+    // VICTIM CHOICE
+    // From an empty cache, misses take the lines in order, so the bench knows which tile each line
+    // holds. Each round touches line first, then line second, then every other line, so that first
+    // is the least recently used line and second the next. A hit on first then goes just ahead of a
+    // miss, so first is held by that hit when the victim is chosen and second must be taken. Every
+    // line is dirty, so the victim shows as the one tile written back in the round. Over the rounds
+    // each line of each slice is second once.
+    task victim_order();
+      logic [23:0] resident [4][32];
+      int next_index;
+      int first [4];
+      int second [4];
+      int order [4][$];
+      int unsigned expected [$];
+      bit found;
+      report.phase = "victim order";
+      for (int line = 0; line < 32; line++)
+        for (int s = 0; s < 4; s++) begin
+          resident[s][line] = slice_tile(s, 100 + line);
+          sb.prepare(0, resident[s][line], KIND_MIXED);
+          stim.push_lane(make_lane(1, resident[s][line], rng.below(16), rng.color4(), 4'hF));
+        end
+      wait_idle();
+      next_index = 132;
+      for (int round = 0; round < 8; round++) begin
+        expected.delete();
+        for (int s = 0; s < 4; s++) begin
+          second[s] = (16 + 4 * round + s) % 32;
+          first[s] = (round == 0) ? 24 : (second[s] + 1 + rng.below(31)) % 32;
+          order[s].delete();
+          order[s].push_back(first[s]);
+          order[s].push_back(second[s]);
+          for (int line = 0; line < 32; line++)
+            if (line != first[s] && line != second[s])
+              order[s].insert(rng.below(order[s].size() - 1) + 2, line);
+          expected.push_back(sb.key_of(0, resident[s][second[s]]));
+        end
+        for (int k = 0; k < 32; k++)
+          for (int s = 0; s < 4; s++)
+            stim.push_lane(make_lane(1, resident[s][order[s][k]], rng.below(16), rng.color4(), 4'hF));
+        for (int s = 0; s < 4; s++)
+          stim.push_lane(make_lane(1, resident[s][first[s]], rng.below(16), rng.color4(), 4'hF));
+        for (int s = 0; s < 4; s++) begin
+          resident[s][second[s]] = slice_tile(s, next_index);
+          sb.prepare(0, resident[s][second[s]], KIND_MIXED);
+          stim.push_lane(make_lane(1, resident[s][second[s]], rng.below(16), rng.color4(), 4'hF));
+        end
+        next_index++;
+        sb.written_back.delete();
+        wait_idle();
+        foreach (expected[i]) begin
+          found = 1'b0;
+          foreach (sb.written_back[j])
+            if (sb.written_back[j] == expected[i])
+              found = 1'b1;
+          if (!found)
+            report.fail($sformatf("victim choice: %s was the least recently used line that no quad held, but was not written back",
+                                  sb.name_of(expected[i])));
+        end
+        if (sb.written_back.size() != expected.size())
+          report.fail($sformatf("victim choice: %0d tiles written back for %0d misses", sb.written_back.size(),
+                                expected.size()));
+      end
+    endtask
+
     // Dirty misses in every slice while write credits are withheld, an eviction missed again
     // before its write-back can leave, and metadata words that contend for one set
     task test_evict();
@@ -551,8 +676,10 @@ package rop_tb_seq;
       write_state(0, state_replace(0), 32'h0);
       write_state(1, state_over(0), 32'h0);
       write_state(2, state_additive(0), 32'h0);
-      write_state(3, state_over(1), 32'h0);
+      write_state(3, state_over(3), 32'h0);
       settle_states();
+
+      victim_order();
 
       report.phase = "warm";
       for (int index = 0; index < 32; index++)
@@ -613,17 +740,14 @@ package rop_tb_seq;
       end
       wait_idle();
 
-      // tiles 4096 apart: their metadata words share every set index below 1024 words
       report.phase = "metadata set conflicts";
-      for (int j = 1; j <= 20; j++)
+      for (int j = 0; j < 16; j++)
         for (int s = 0; s < 4; s++) begin
-          sb.prepare(0, 24'(4096 * j + s), KIND_MIXED);
-          sb.prepare(1, 24'(4096 * j + s), KIND_MIXED);
+          sb.prepare(0, conflict_tile(j, s), KIND_MIXED);
+          sb.prepare(3, conflict_tile(j, s), KIND_MIXED);
         end
       for (int n = 0; n < 480; n++) begin
-        int j;
-        j = 1 + rng.below(20);
-        stim.push_lane(make_lane(rng.chance(50) ? 3 : 1, 24'(4096 * j + rng.below(4)), rng.below(16),
+        stim.push_lane(make_lane(rng.chance(50) ? 3 : 1, conflict_tile(rng.below(16), rng.below(4)), rng.below(16),
                             rng.color4(), 4'hF));
         if (n % 120 == 60)
           l2.hold_writes = 1'b1;
@@ -670,6 +794,16 @@ package rop_tb_seq;
         stim.push_lane(make_lane(rng.below(8), slice_tile(rng.below(4), rng.below(20)), rng.below(16),
                             rng.color4(), rng.chance(80) ? 4'hF : 4'(rng.next32())));
       finish_checks();
+    endtask
+
+    // quad_ready rises 22 cycles after rst_n rises alone, and two cycles sooner in test mode, where
+    // the two synchronizer stages are passed by
+    task ready_after_reset(longint release_cycle, int expected, string mode);
+      while (vif.quad_ready !== 1'b1 && vif.cycle - release_cycle < 200)
+        @(negedge vif.clk);
+      if (vif.cycle - release_cycle != expected)
+        report.fail($sformatf("quad_ready rose %0d cycles after rst_n %s, expected %0d", vif.cycle - release_cycle,
+                              mode, expected));
     endtask
 
     // Core reset alone in mid-traffic, with quads, a control write and credits in its first cycles
@@ -739,6 +873,33 @@ package rop_tb_seq;
       if (write_done_cycle >= 0 && write_done_cycle <= release_cycle)
         report.fail("control write completed during core reset");
       check_all_registers();
+      finish_checks();
+
+      // At rest the block holds every read and write credit unspent. The L2 slice, reset with it,
+      // then grants only three of each, and the first reads after the reset must keep to them.
+      // The reset is taken in test mode, where the synchronizers pass rst_n straight through.
+      report.phase = "core reset at rest, test mode";
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.scan_mode = 1'b1;
+      cycles(2);
+      @(posedge vif.clk);
+      #(period_ns * 0.3);
+      vif.rst_n = 1'b0;
+      l2.credit_limit = 3;
+      cycles(12);
+      sb.core_reset_snapshot();
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.rst_n = 1'b1;
+      release_cycle = vif.cycle;
+      ready_after_reset(release_cycle, 20, "in test mode");
+      cycles(8);
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.scan_mode = 1'b0;
+      report.phase = "after core reset at rest";
+      push_random_quads(300, 60, 4);
       finish_checks();
     endtask
 
@@ -874,6 +1035,61 @@ package rop_tb_seq;
       finish_checks();
     endtask
 
+    // BUSY WHILE QUADS FOLLOW EACH OTHER
+    // Three hits to resident tiles, spaced so that each is taken while the one before it is still in
+    // flight (a quad taken in cycle a reaches its slice no earlier than a + 3 and is written no
+    // earlier than seven cycles later). The second goes alone to its slice, and the third is taken
+    // nine cycles after it. BUSY must read 1 from the first read that shows them until all three are
+    // done, so a read of 0 between two reads of 1 fails. The start is swept over 16 cycles against a
+    // stream of STATUS reads, so that some read samples every cycle of the second quad's passage.
+    task busy_handover();
+      logic [31:0] status;
+      bit saved_jitter;
+      int seen_busy;
+      int fell;
+      report.phase = "busy handover";
+      saved_jitter = axi_jitter;
+      axi_jitter = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        stim.push_lane(make_lane(0, slice_tile(s, 0), 0, rng.color4(), 4'hF));
+        stim.push_lane(make_lane(0, slice_tile((s + 1) % 4, 0), 0, rng.color4(), 4'hF));
+        wait_idle();
+        for (int offset = 0; offset < 16; offset++) begin
+          seen_busy = 0;
+          fell = 0;
+          fork
+            begin
+              for (int k = 0; k < 10; k++) begin
+                read_status(status);
+                if (status[STATUS_BUSY] === 1'b1) begin
+                  if (fell != 0)
+                    report.fail($sformatf("BUSY read 0 between two reads of 1 with quads to slice %0d in flight throughout",
+                                          s));
+                  seen_busy++;
+                end else if (seen_busy > 0) begin
+                  fell++;
+                end
+              end
+            end
+            begin
+              cycles(offset);
+              stim.push_lane(make_lane(0, slice_tile((s + 1) % 4, 0), rng.below(16), rng.color4(), 4'hF));
+              stim.push_pending();
+              stim.push_idle(3);
+              stim.push_lane(make_lane(0, slice_tile(s, 0), 5, rng.color4(), 4'hF));
+              stim.push_pending();
+              stim.push_idle(8);
+              stim.push_lane(make_lane(0, slice_tile(s, 0), 10, rng.color4(), 4'hF));
+              stim.push_pending();
+            end
+          join
+          if (seen_busy == 0)
+            report.fail($sformatf("BUSY never read 1 around three quads to slice %0d", s));
+        end
+      end
+      axi_jitter = saved_jitter;
+    endtask
+
     // Register map, strobes, unmapped addresses, flush, counters and a sweep of blend arithmetic
     task test_regs();
       logic [31:0] status;
@@ -958,6 +1174,8 @@ package rop_tb_seq;
       end
       if (busy_seen == 0)
         report.fail("BUSY never read as 1 while quads were in flight");
+
+      busy_handover();
 
       report.phase = "flush in traffic";
       flushing_seen = 0;

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
-// Holds the top-level bench's reference functions against the codec unit bench's own
-// transcription of the codec format, and against blend results worked by hand.
+// Holds the top-level bench's reference functions against the reference model's golden vectors,
+// the codec unit bench's own transcription of the codec format, and blend results worked by hand.
 module rop_ref_tb;
 
   import rop_tb_pkg::*;
@@ -114,7 +114,117 @@ module rop_ref_tb;
       fail($sformatf("blend %s: %h, worked by hand %h", what, got, expected));
   endtask
 
+  // GOLDEN VECTORS
+  // The reference model's files, one case a line of hexadecimal words, "//" lines are comments:
+  //   blend:  BLEND_CTRL BLEND_CONST SOURCE DEST COVERED RESULT
+  //   codec:  ROW0 .. ROW7 METADATA SECTOR0 .. SECTOR7 (the encoder gives the byte and the sectors,
+  //           the decoder gives the rows back); decode-only files hold cases for the decoder alone
+  function automatic bit comment_or_blank(string line);
+    string word;
+    if ($sscanf(line, "%s", word) < 1)
+      return 1'b1;
+    return word.len() >= 2 && word.substr(0, 1) == "//";
+  endfunction
+
+  task automatic check_blend_vectors(string path);
+    int file;
+    int line_number;
+    int cases;
+    string line;
+    logic [31:0] word [6];
+    logic [31:0] got;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("%s cannot be opened", path));
+      return;
+    end
+    line_number = 0;
+    cases = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (comment_or_blank(line))
+        continue;
+      cases++;
+      if ($sscanf(line, "%h %h %h %h %h %h", word[0], word[1], word[2], word[3], word[4], word[5]) != 6) begin
+        fail($sformatf("%s:%0d: six words expected", path, line_number));
+        continue;
+      end
+      got = blend_pixel(word[0], word[1], word[2], word[3], word[4][0]);
+      if (got !== word[5])
+        fail($sformatf("%s:%0d: state %h constant %h, %h over %h gives %h, the model %h", path, line_number, word[0],
+                       word[1], word[2], word[3], got, word[5]));
+    end
+    $fclose(file);
+    if (cases == 0)
+      fail($sformatf("%s holds no case", path));
+    $display("%0d blend cases from %s", cases, path);
+  endtask
+
+  task automatic check_codec_vectors(string path, bit encode_too);
+    int file;
+    int line_number;
+    int cases;
+    int count;
+    string line;
+    logic [255:0] word [17];
+    tile_t pixels;
+    tile_t sectors;
+    tile_t sectors_got;
+    logic [7:0] meta;
+    logic [7:0] meta_got;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("%s cannot be opened", path));
+      return;
+    end
+    line_number = 0;
+    cases = 0;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      if (comment_or_blank(line))
+        continue;
+      cases++;
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", word[0], word[1], word[2], word[3],
+                  word[4], word[5], word[6], word[7], word[8], word[9], word[10], word[11], word[12], word[13],
+                  word[14], word[15], word[16]) != 17) begin
+        fail($sformatf("%s:%0d: seventeen words expected", path, line_number));
+        continue;
+      end
+      for (int k = 0; k < 8; k++) begin
+        pixels[256*k +: 256] = word[k];
+        sectors[256*k +: 256] = word[9 + k];
+      end
+      meta = word[8][7:0];
+      if (decode_tile(meta, sectors) !== pixels)
+        fail($sformatf("%s:%0d: decoding metadata %h differs from the model", path, line_number, meta));
+      if (encode_too) begin
+        count = encode_tile(pixels, sectors_got, meta_got);
+        if (meta_got !== meta)
+          fail($sformatf("%s:%0d: encoded with metadata %h, the model %h", path, line_number, meta_got, meta));
+        else
+          for (int k = 0; k < count; k++)
+            if (sectors_got[256*k +: 256] !== sectors[256*k +: 256])
+              fail($sformatf("%s:%0d: sector %0d differs from the model", path, line_number, k));
+      end
+    end
+    $fclose(file);
+    if (cases == 0)
+      fail($sformatf("%s holds no case", path));
+    $display("%0d codec cases from %s", cases, path);
+  endtask
+
   initial begin
+    string path;
+    path = "tests/cases/blend_ref.hex";
+    void'($value$plusargs("blend_vectors=%s", path));
+    check_blend_vectors(path);
+    path = "tests/cases/codec_ref.hex";
+    void'($value$plusargs("codec_vectors=%s", path));
+    check_codec_vectors(path, 1'b1);
+    path = "tests/cases/codec_decode_ref.hex";
+    void'($value$plusargs("decode_vectors=%s", path));
+    check_codec_vectors(path, 1'b0);
+
     // div255 rounds to nearest
     if (div255(127) != 0 || div255(128) != 1 || div255(382) != 1 || div255(383) != 2 || div255(65025) != 255)
       fail("div255 rounding");

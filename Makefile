@@ -195,10 +195,17 @@ model:
 	$(MAKE) -C model/murphi
 
 # REFERENCE MODEL
-# Its own tests, including that the committed vectors equal a fresh generation
+# Its own tests, including that the committed vectors equal a fresh generation,
+# and the bench's reference functions against those vectors
 .PHONY: reference
 reference:
 	cd model && python3 -m unittest -q
+	@mkdir -p $(BUILD)/reference
+	@printf '%s\n' tb/rop_tb_pkg.sv tests/unit/codec/codec_ref_pkg.sv tests/unit/ref/rop_ref_tb.sv > $(BUILD)/reference/files.f
+	@$(call simulate,$(BUILD)/reference/files.f,rop_ref_tb,,$(BUILD)/reference/run.log,$(BUILD)/reference/cache) \
+	  || { tail -n 20 $(BUILD)/reference/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(BUILD)/reference/run.log || { tail -n 20 $(BUILD)/reference/run.log; exit 1; }
+	@echo "reference: the vectors agree with the reference functions of the bench"
 
 # SIGN-OFF
 .PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level))

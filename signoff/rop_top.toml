@@ -61,3 +61,9 @@ scheme = "reset"
 from = ["ctl_rst_n"]
 modes = ["func"]
 reason = "control reset pin, asynchronous, into its two-stage synchronizer on ctl_clk"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rop_slice_sequencer"
+text = ["default: begin"]
+reason = "the state register holds only the five codes that the case names, so no input reaches the default arm"

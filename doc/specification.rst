@@ -905,16 +905,19 @@ run             findings  content
                           with dirty victims; prints the three figures below
 ``miss_storm``  1         back-to-back misses to new tiles of one slice; no accepted quad is lost
 ``fills``       2, 6, 7   same-pixel quads to missing tiles, fills back to back to one slice against
-                          a stream of hits, plane tiles back to back at an L2 latency of 1
+                          a stream of hits, plane tiles back to back at an L2 latency of 1, miss-queue
+                          entries reused behind a slow read
 ``evict``       3, 8      dirty misses in every slice with write credits withheld, an eviction missed
-                          again before its write-back leaves, metadata words contending for a set
+                          again before its write-back leaves, metadata tags differing in one bit
+                          within one set, the victim order checked through each write-back
 ``surfaces``    9         one tile index on four surfaces at once, evictions across them
 ``core_reset``  10, 11    core reset alone in mid-traffic, with quads, a register write and credits
-                          in the first cycles after it
+                          in the first cycles after it; a reset while every read credit is held;
+                          a reset in test mode
 ``ctl_reset``   11        control reset alone in mid-traffic
 ``codec``       12        the reserved mode, and the encoder's choice on tiles of every structure
 ``regs``                  register map, strobes, unmapped addresses, flush, counters, a sweep of
-                          blend arithmetic
+                          blend arithmetic, ``BUSY`` across back-to-back quads
 ``random``                random states, coverage, sparse beats, same-pixel runs, stalls and a flush
                           in traffic (seeds 1, 2 and 3)
 ==============  ========  ==========================================================================
@@ -950,18 +953,25 @@ more than the design needs.
    ``blend_lanes``                         ``make sim``, workload       4 (goal 4)
    ``hit_pixels_per_clock``, per slice     ``make sim``, workload       4.000, 4,096 quads in 1,024 cycles (goal 3.92)
    ``l2_bytes_per_clock``                  ``make sim``, workload       60.97 (goal 60.8)
-   mutants, top, all and control draws     ``make function-rop_top``    26 of 30 (86.7%, bar 85%), 17 of 20 (85%, bar 70%)
+   mutants, top, all and control draws     ``make function-rop_top``    29 of 30 (96.7%, bar 85%), 17 of 20 (85%, bar 70%)
    mutants, slice, all and control draws   ``make function-rop_slice``  28 of 30 (93.3%), 20 of 20
+   line and branch coverage, top's runs    ``signoff``, coverage only   99.9% and 99.9%, one unreachable default excluded
+   bench's reference against the vectors   ``make reference``           344 cases agree
    slice's placed netlist against its RTL  ``make equivalence``         equivalent (one NAND2 made a NOR2 is caught)
    early sign-off, both levels             ``make early``               pass (placed slice; top with slice views)
-   clean-copy continuous integration       ``.ci/run``                  11.5 minutes
+   clean-copy continuous integration       ``.ci/run``                  8 steps pass in about 24 minutes
    ======================================  ===========================  =============================================
 
-Seven mutants survive at the top and two in the slice: a metadata tag bit, a
-miss request's tile and surface bits, an LRU eligibility term, the read
-credit reset, the metadata update wait, the S3 term of the slice's
-pipeline-active signal, an eviction row's bank select and a flush mark. Each
-is being answered with a test that observes it.
+Of the first draw's survivors, the metadata tag bit, the LRU eligibility
+term, the read-credit clear on reset and the S3 term of the slice's
+pipeline-active signal are now caught by the cases added to ``evict``,
+``core_reset`` and ``regs``. The others change nothing that any port can see
+or only timing, which no bound of this specification limits: the miss
+request's tile and surface bits are wrong only in cycles without
+``miss_valid``; bank 0's extra read on odd eviction rows is never used; the
+metadata update wait and the flush mark only delay a lookup or
+``FLUSH_DONE``; and the metadata sector-valid term of the later draw can only
+differ in a state in which the L2 rules allow no beat.
 
 The RTL carries assertions at the points below, and the testbench fails on
 any of them.
@@ -993,7 +1003,8 @@ Open items
   the goal missed at 16 and 48.
 * Every timing figure after clock tree and routing, hold at the ports, the
   slice's S4 multipliers, the north strip's route and the IR drop.
-* The nine surviving mutants.
+* The surviving mutants that only delay (the metadata update wait, the flush
+  mark) have no bound to be tested against.
 * Blend-state writes during traffic and a flush during a reset are not yet
   tested at the slice.
 * Change 2 needs ``dec_reject`` brought out of the memory side.

@@ -35,7 +35,8 @@ specification's uncertainty in, on ideal clocks before the clock tree.
 | spare cells | about 2%, one set in every 20 um square | top 2.00% in 232 sets; rule holds at both levels | floorplan check |
 | scan chains | eight a level, joined through the slices | eight, stitched by location | floorplan check |
 | testbench | every run passes | 12 of 12 in 14 s (Verilator) and in the four-state simulator | `make ci`, `make sim` |
-| mutants | 26 of 30 and 14 of 20 caught | pass at both levels | `make ci` |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 28 of 30 and 20 of 20 | `make ci` |
+| line and branch coverage | 90% | 99.9% and 99.9% (one unreachable case default excluded) | `signoff run signoff/rop_top.toml --only coverage` |
 | equivalence, slice placed netlist against RTL | proved | equivalent | `make equivalence` |
 | early sign-off, both levels | no failure | SIGNOFF PARTIAL, all early checks pass | `make early` |
 | static IR drop | 1.0% slice, 2.0% top | not measured yet | |
@@ -57,8 +58,9 @@ Open, and listed in `signoff/pending` where the sign-off command judges it:
   inverter to most registers.
 * The L2 goal is met by 0.17 bytes a clock at the L2 model's 24-cycle latency;
   at 16 cycles the figure is 59.64 and at 48 it is 41.66.
-* Coverage is not yet at 90%, and the surviving mutants still get better
-  tests.
+* Coverage is not yet part of CI; it is 99.9% and joins CI at RTL freeze.
+  The mutants that still survive change nothing at the ports, or only
+  delay an answer that no bound of the specification limits.
 * Clock trees, routing, GDS, the power grid's IR drop and the whole sign-off
   run of each level are the next work, and so are the two metal-only changes.
 * `BLEND_LANES` is built at 4 only; the RTL flags any other value.

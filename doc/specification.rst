@@ -959,7 +959,7 @@ more than the design needs.
    bench's reference against the vectors   ``make reference``           344 cases agree
    slice's placed netlist against its RTL  ``make equivalence``         equivalent (one NAND2 made a NOR2 is caught)
    early sign-off, both levels             ``make early``               pass (placed slice; top with slice views)
-   clean-copy continuous integration       ``.ci/run``                  8 steps pass in about 24 minutes
+   clean-copy continuous integration       ``.ci/run``                  8 steps pass in about 20 minutes
    ======================================  ===========================  =============================================
 
 Of the first draw's survivors, the metadata tag bit, the LRU eligibility

@@ -13,8 +13,8 @@ levels; routing, GDS and the whole sign-off run are the next work (see Status).
 
 ## Targets and results
 
-Figures come from the runs named beside them, on the committed RTL and flow
-of this revision. Placement figures are at the slow corner (SS, 0.63 V,
+Figures come from the runs named beside them, on the RTL, flow and bench of
+commit 2831b3c (later commits change documents only). Placement figures are at the slow corner (SS, 0.63 V,
 100 C) in the functional mode, with scan flops, clock gates, 5% OCV and the
 specification's uncertainty in, on ideal clocks before the clock tree.
 

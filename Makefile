@@ -36,8 +36,9 @@ $(BUILD)/designs.mk: $(foreach level,$(LEVELS),designs/$(level).json)
 
 -include $(BUILD)/designs.mk
 
-# Files that every layout stage of a level reads besides its own script
-flow_common = $(filter-out $(wildcard flow/[0-9]*),$(wildcard flow/*.tcl)) flow/settings/$(1).tcl $(wildcard constraints/*.sdc)
+# Files that every layout stage of a level reads besides its own script;
+# the stages name the other scripts that they source
+flow_common = flow/common.tcl flow/settings/$(1).tcl $(wildcard constraints/*.sdc) $(LAYOUT_OPTIONS)
 
 # STAMPS
 # A stamp holds the sha256 of a step's inputs and its command. It is rewritten
@@ -89,16 +90,24 @@ $(BUILD)/$(1)/pnr/$(2).def: $(BUILD)/$(1)/pnr/$(2).odb $(EXPORT_SCRIPT)
 endef
 
 # The top places the hardened slice by its abstract and timing views
-SLICE_VIEW_STAGE := 4_place_detail
+SLICE_VIEW_STAGE := 6_final
 SLICE_VIEWS := $(BUILD)/rop_slice/views/rop_slice.lef $(foreach suffix,SS TT FF,$(BUILD)/rop_slice/views/rop_slice_$(suffix).lib)
 level_inputs = $(if $(filter rop_top,$(1)),$(SLICE_VIEWS))
 
 define layout_rules
-$(call stage_rules,$(1),2_floorplan,$(BUILD)/$(1)/synth/$(1).v $(call level_inputs,$(1)))
-$(call stage_rules,$(1),3_place_global,$(BUILD)/$(1)/pnr/2_floorplan.odb)
+$(call stage_rules,$(1),2_floorplan,$(BUILD)/$(1)/synth/$(1).v $(call level_inputs,$(1)) flow/pdn.tcl flow/scan_swap.tcl)
+$(call stage_rules,$(1),3_place_global,$(BUILD)/$(1)/pnr/2_floorplan.odb flow/spares.tcl flow/scan_stitch.tcl)
 $(call stage_rules,$(1),4_place_detail,$(BUILD)/$(1)/pnr/3_place_global.odb)
+$(call stage_rules,$(1),5_cts,$(BUILD)/$(1)/pnr/4_place_detail.odb flow/routing.tcl)
+$(call stage_rules,$(1),6_route,$(BUILD)/$(1)/pnr/5_cts.odb flow/routing.tcl)
+$(call stage_rules,$(1),6_eco,$(BUILD)/$(1)/pnr/6_route.odb flow/routing.tcl)
+$(call stage_rules,$(1),6_final,$(BUILD)/$(1)/pnr/6_eco.odb flow/routing.tcl)
 
-.PHONY: floorplan-$(1) place-$(1) detail-$(1)
+.PHONY: floorplan-$(1) place-$(1) detail-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
+final-$(1): $(BUILD)/$(1)/pnr/6_final.odb
+gds-$(1): $(BUILD)/$(1)/pnr/6_final.gds
+cts-$(1): $(BUILD)/$(1)/pnr/5_cts.odb
+route-$(1): $(BUILD)/$(1)/pnr/6_route.odb
 floorplan-$(1): $(BUILD)/$(1)/pnr/2_floorplan.def
 place-$(1): $(BUILD)/$(1)/pnr/3_place_global.def
 detail-$(1): $(BUILD)/$(1)/pnr/4_place_detail.def
@@ -110,11 +119,38 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 detail: $(foreach level,$(LEVELS),detail-$(level))
 
+# GDS
+# KLayout streams the final DEF with the cells' layouts. Its technology file
+# is made at run time with absolute LEF paths, so that vias survive wherever
+# the DEF lies. The memories are abstracts with no layout; the slice at the
+# top is its own GDS.
+KLAYOUT_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+MACRO_LEFS_rop_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEFS_rop_top := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD)/rop_slice/views/rop_slice.lef
+MACRO_GDS_rop_top := $(BUILD)/rop_slice/pnr/6_final.gds
+
+define gds_rules
+$(BUILD)/$(1)/pnr/6_final.gds: $(BUILD)/$(1)/pnr/6_final.def $(MACRO_GDS_$(1))
+	@echo "gds: $(1)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
+	  --output $(BUILD)/$(1)/pnr/klayout.lyt --lef-files $(CELL_LEFS) $(MACRO_LEFS_$(1)) \
+	  --reference-dir $(BUILD)/$(1)/pnr > $(BUILD)/$(1)/pnr/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/pnr/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS_$(1))" -rd seal_file="" -rd out_file=$$(@:.gds=.part.gds) \
+	  -rd tech_file=$(BUILD)/$(1)/pnr/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/pnr/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/pnr/gds.log; exit 1; }
+	@! grep -q '^\[ERROR\]' $(BUILD)/$(1)/pnr/gds.log || { grep '^\[ERROR\]' $(BUILD)/$(1)/pnr/gds.log | head; exit 1; }
+	@mv $$(@:.gds=.part.gds) $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
 # SLICE VIEWS
 # One session a corner, so that each view keeps its own clock-to-output times
 SLICE_RESULTS := $(BUILD)/rop_slice/pnr
 
-$(BUILD)/rop_slice/views/views.sha: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/views.tcl $(call flow_common,rop_slice) FORCE
+$(BUILD)/rop_slice/views/views.sha: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).spef flow/views.tcl $(call flow_common,rop_slice) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^),$(call layout,rop_slice,views,pnr,rop_slice.v) $(SLICE_VIEW_STAGE) $(LAYOUT_VERSION))
 
 $(SLICE_VIEWS) &: $(BUILD)/rop_slice/views/views.sha

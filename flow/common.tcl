@@ -94,6 +94,22 @@ proc set_layers {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# TOOL OPTIONS
+# Options that only this project's layout tool takes stay in its own folder;
+# LAYOUT_OPTIONS names that file, which sets the dict layout_tool_options by
+# step. Without it every step runs on OpenROAD's options alone.
+set layout_tool_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+proc layout_options {step} {
+  global layout_tool_options
+  if {[dict exists $layout_tool_options $step]} {
+    return [dict get $layout_tool_options $step]
+  }
+  return {}
+}
+
 # CHECKS
 # Whether a port or an instance pin is driven by a tie cell, through buffers
 # and inverters
@@ -137,6 +153,18 @@ proc tied {name} {
   return 0
 }
 
+# Whether a name is an input port that nothing reads (the slice's unused
+# blend-control bits, as the specification lists them)
+proc unread {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 # Stop on any endpoint that no constraint reaches. An endpoint held at a
 # constant (a tied output such as an always-OKAY response) has no path to
 # constrain and is only counted.
@@ -148,6 +176,7 @@ proc check_constrained {} {
   close $channel
   set open {}
   set constant 0
+  set unread 0
   foreach line [split $text "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match Warning* $name] || [string match {\[*} $name]} {
@@ -155,11 +184,13 @@ proc check_constrained {} {
     }
     if {[tied $name]} {
       incr constant
+    } elseif {[unread $name]} {
+      incr unread
     } else {
       lappend open $name
     }
   }
-  puts "constraints: [llength $open] unconstrained endpoints, $constant held constant"
+  puts "constraints: [llength $open] unconstrained endpoints, $constant held constant, $unread unread inputs"
   if {[llength $open] > 0} {
     error "constraints: [llength $open] unconstrained endpoints, such as [lrange $open 0 4], see $report"
   }

@@ -23,9 +23,18 @@ read_db $results/$stage.odb
 # wires take their place, and keeps the scan controls free so that the top's
 # case analysis reaches through it.
 set sdc_view 1
+if {$stage eq "6_final"} {
+  # A routed slice is timed behind its tree, on its extracted wires
+  set ::clock_tree_built 1
+}
 read_constraints
 set_layers
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef -corner $corner $results/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set suffix [dict get $corner_suffix $corner]

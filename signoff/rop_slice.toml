@@ -40,6 +40,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# POWER
+# The register files' own views carry no power; each is taken at 4 mW.
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

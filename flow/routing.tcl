@@ -1,0 +1,72 @@
+# Settings and reports of the stages from the clock tree on, sourced by
+# those stages after common.tcl
+
+# CLOCK TREE AND REPAIR
+# Both levels build LVT trees; the margins are those that flat timing and the
+# final extraction were seen to take from a level's own figures.
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set setup_margin 15
+set hold_margin 12
+# After the route, on extracted wires
+set eco_setup_margin 10
+set eco_hold_margin 8
+
+# FILLERS
+# Decaps first where they fit, then fillers down to half a site
+# in both implants, since each row segment takes the implant of its cells
+set filler_cells {}
+foreach flavour {R L} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${master}_ASAP7_75t_$flavour
+  }
+}
+
+# Timing, area and limit reports of a stage, in the functional mode too
+proc report_stage {stage {parasitics placement}} {
+  global results
+  set timing $results/$stage.timing.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} > $timing
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing
+  set summary $results/$stage.summary.rpt
+  report_tns > $summary
+  report_wns >> $summary
+  report_worst_slack -max >> $summary
+  report_worst_slack -min >> $summary
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
+  report_design_area >> $summary
+  # The flow leaves the scan controls free. The stage's figures of record are
+  # those of the functional mode, with the scan controls held as its
+  # constraints hold them.
+  set_case_analysis 0 [get_ports scan_en]
+  if {[llength [get_ports -quiet scan_mode]] > 0} {
+    set_case_analysis 0 [get_ports scan_mode]
+  }
+  set func $results/$stage.func.rpt
+  report_tns > $func
+  report_wns >> $func
+  report_worst_slack -max >> $func
+  report_worst_slack -min >> $func
+  report_clock_skew >> $func
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $func
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $func
+  unset_case_analysis [get_ports scan_en]
+  if {[llength [get_ports -quiet scan_mode]] > 0} {
+    unset_case_analysis [get_ports scan_mode]
+  }
+}
+
+# Extracts the routed wires into STEM.spef and annotates every corner from
+# that file: one set of extraction rules serves both, and an extraction alone
+# would annotate the first corner only.
+proc extract_wires {stem} {
+  global platform flow_corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stem.spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $stem.spef
+  }
+}

@@ -5,6 +5,8 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 
 include tools/tools.mk
+include tools/checks.mk
+include tools/netsim.mk
 
 LEVELS := rop_slice rop_top
 BUILD := build
@@ -171,10 +173,18 @@ $(foreach level,$(LEVELS),floorcheck-$(level)): floorcheck-%: $(BUILD)/%/pnr/3_p
 	@$(call layout_script,scripts/check_floorplan.tcl,$(BUILD)/$*/pnr/check_floorplan.log,LEVEL=$* DEF=$<)
 
 # PICTURES
+# Each level's routed layout, drawn from its final DEF
 .PHONY: $(foreach level,$(LEVELS),picture-$(level))
-$(foreach level,$(LEVELS),picture-$(level)): picture-%: $(BUILD)/%/pnr/4_place_detail.def
-	@$(call draw,$*,$<,$(BUILD)/$*/pnr/4_place_detail.png,$(BUILD)/$*/pnr/picture.log)
-	@echo "picture: $(BUILD)/$*/pnr/4_place_detail.png"
+$(foreach level,$(LEVELS),picture-$(level)): picture-%: $(BUILD)/%/pnr/6_final.def
+	@$(call draw,$*,$<,$(BUILD)/$*/pnr/6_final.png,$(BUILD)/$*/pnr/picture.log)
+	@echo "picture: $(BUILD)/$*/pnr/6_final.png"
+
+# ROUTED FLOORPLAN CHECK
+# Channels, aspect, pin sides, spares and test enables on the routed level
+.PHONY: $(foreach level,$(LEVELS),routedcheck-$(level))
+$(foreach level,$(LEVELS),routedcheck-$(level)): routedcheck-%: $(BUILD)/%/pnr/6_final.def
+	@echo "floorplan check: $* 6_final"
+	@$(call layout_script,scripts/check_floorplan.tcl,$(BUILD)/$*/pnr/check_routed.log,LEVEL=$* DEF=$<)
 
 # EQUIVALENCE
 # The last netlist of the slice's CI flow against its RTL, in functional mode.
@@ -259,15 +269,35 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v $(SLICE_VIEWS)
 .PHONY: early
 early: $(foreach level,$(LEVELS),early-$(level))
 
-# Whole runs, one level after the other. Each fails until its level is routed
-# and streamed; the routing stages will become its prerequisites.
+# Whole runs, one level after the other, on both levels rebuilt to GDS from
+# the committed files, then the project's own checks: flat timing, clock and
+# SLVT reports, scan shift and the four-state reset check on the final
+# netlists, and the floorplan check on the routed levels. Every step runs,
+# and the target fails if any failed.
+SIGNOFF_STEPS := signoff-rop_slice signoff-rop_top layout-checks \
+	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
+	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top
+
+.PHONY: $(foreach level,$(LEVELS),signoff-$(level))
+signoff-rop_slice: $(BUILD)/rop_slice/pnr/6_final.gds $(SLICE_VIEWS)
+	signoff run signoff/rop_slice.toml -j $(THREADS)
+
+signoff-rop_top: $(BUILD)/rop_top/pnr/6_final.gds
+	signoff run signoff/rop_top.toml -j $(THREADS)
+
 .PHONY: signoff
 signoff:
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || failed=1; \
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
 	done; \
-	exit $$failed
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CI
 CI_STEPS := reference function-rop_slice function-rop_top place-rop_slice equivalence \

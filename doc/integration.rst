@@ -27,6 +27,15 @@ Resets
   then start from zero credits, and no read is outstanding after a core reset.
   The L2 slice grants its read and write credits again after the reset, and
   the block grants fill credits when it has reads outstanding.
+* The L2 slice's end puts no credit on the port before the cycle closed by
+  the eighth ``clk`` edge after ``rst_n`` rises. The block keeps a credit that
+  arrives in the cycle closed by the sixth edge (the core's release on the
+  fifth edge and the port's input register) and loses one that arrives a
+  cycle earlier, for good: the L2 end counts it as granted and never sends it
+  again. The two further cycles allow for a synchronizer at either end that
+  resolves a cycle late. The bench's L2 model starts at the sixteenth edge,
+  and its directed check runs at the sixth edge (passes) and the fifth (loses
+  one credit of each channel).
 * ``quad_ready`` is low during a core reset and while the block sends its
   blend states to the slices after either reset.
 

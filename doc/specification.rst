@@ -524,7 +524,12 @@ clock        source                                                   ``func``  
 
 The divider is a toggle register without reset that enables a clock gate, so
 ``ctl_clk`` is a gated copy of ``clk`` on the same tree and the two are
-synchronous. The constraints define ``ctl_clk`` on the gate's output with
+synchronous. Either start value gives the same ``ctl_clk`` waveform one
+cycle apart. In the RTL the register's form settles an unknown start within
+a cycle; in the netlist its D is its own inverse, so a four-state simulation
+of the netlist keeps it, and with it ``ctl_clk``, unknown for good. The
+netlist's four-state reset check therefore starts that one register at 0 in
+one run and at 1 in another, and both runs must pass. The constraints define ``ctl_clk`` on the gate's output with
 edges 1, 2 and 5 of ``clk``, its real waveform (high 500 ps in every
 2,000 ps). Core logic that takes ``ctl_clk`` pulses reads its own copy of
 ``ctl_phase``, so the port register drives the port alone.

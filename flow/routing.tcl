@@ -8,11 +8,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_cluster_diameter 40
-set setup_margin 15
-set hold_margin 12
-# After the route, on extracted wires
-set eco_setup_margin 10
-set eco_hold_margin 8
+# A level's settings may set its own hold margins first: every ps of margin
+# pads the many short scan links between neighbouring flops.
+foreach {name value} {setup_margin 15 hold_margin 8 eco_setup_margin 10 eco_hold_margin 6} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 
 # FILLERS
 # Decaps first where they fit, then fillers down to half a site

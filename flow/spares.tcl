@@ -142,7 +142,7 @@ foreach square $squares {
   set prefix spare_${column}_$row
 
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   set cells [list $tie {}]
   for {set copy 0} {$copy < $count} {incr copy} {

@@ -63,6 +63,12 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.45
 
+# REPAIR
+# Hold at the top is read flat with the slices' views, so it needs less in
+# hand than the slices, which are 4 to 6 ps worse flat than alone.
+set hold_margin 3
+set eco_hold_margin 2
+
 # SPARES
 set spare_square 20.0
 set spare_share 0.02

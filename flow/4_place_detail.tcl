@@ -5,6 +5,11 @@ read_db $results/3_place_global.odb
 read_constraints
 set_layers
 
+# PORT BUFFERS
+# Every data port gets a buffer of its own beside its pin, so that the
+# outside sees one known load and drive; the clock port is left to the tree.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # Slew repair alone leaves long wires with chains of small buffers, and deep
 # logic unsized, so setup is repaired too, with ideal clocks

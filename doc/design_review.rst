@@ -114,3 +114,84 @@ covers the finding now. Bench runs are named by their plusargs.
        rows of zero; the flag's spare flop is on a ``clk`` leaf.
      - bench ``test=codec``; the second change's bench case (pending,
        metal-only change)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases,
+none of them run at the time. Each has a directed bench run now, and the
+table gives what that run shows on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - The stop for a fill started from the beat at the north port, so a
+       quad already past the distributor was written in the cycle of row 0 in
+       the nearest slice, and a bank's one write port lost one of the two
+       writes.
+     - high
+     - The holds are raised from the tile's credit schedule, before the beat,
+       and timed for each slice. The last quad is on the slice port seven
+       cycles before row 0 and the next one two cycles after it, with no slack
+       either side.
+     - bench ``test=fill_collide``, with the testbench's write-port monitor and
+       its count of quad writes that reach the banks in each slice
+   * - 14
+     - A quad to a tile whose dirty line was just taken as a victim missed
+       into a clean line, and its fill was read from the L2 slice before the
+       earlier eviction of the same tile had been written.
+     - high
+     - Miss requests leave in allocation order, each after its own victim is
+       read out and after the last row of any granted eviction. A slice takes
+       no quad while it has flush evictions left, so a line cleaned by a flush
+       is not seen by a quad during that flush.
+     - bench ``test=evict_overtake``: the tile is read only after its
+       write-back ends, and the memory matches the reference
+   * - 15
+     - Writebacks and quads shared the miss queue, so with every line dirty
+       the queue either filled with quads that all waited for a writeback, or
+       lost accepted quads.
+     - high
+     - The victim's old tag stays in the allocation list, so a writeback never
+       takes a queue entry.
+     - bench ``test=dirty_storm``, with a progress timeout; slice assertion on
+       a full queue
+   * - 16
+     - Two encoder buffer halves with a grant only after a half is freed took
+       at least 21 cycles for two raw tiles, about 24 bytes per clock of
+       evictions and 49 for both directions.
+     - high
+     - Three buffer slots and five tile entries. Evictions alone take
+       8.00 cycles a tile (32.0 bytes per clock), and raw misses with dirty
+       victims reach 62.0 bytes per clock over the steady part of the window
+       at an L2 latency of 24.
+     - bench ``test=evict_rate``
+   * - 17
+     - The L2 slice's end of the port left reset before the block's credit
+       counters and granted credits that the block dropped, for good.
+     - high
+     - An integration rule (Integration notes, Resets): the L2 end puts no
+       credit on the port before the cycle that the eighth ``clk`` edge after
+       ``rst_n`` closes. A credit in the cycle that the sixth edge closes is
+       kept, and one a cycle earlier is lost; two cycles are left for a
+       synchronizer that resolves late.
+     - bench ``test=l2_start`` at that limit; every run compares both ends'
+       credit counts at rest
+   * - 18
+     - A quad that missed read its blend state again when it replayed, so a
+       state rewritten or reset while it waited gave it the old surface with
+       the new factors.
+     - high
+     - A quad uses one blend state whole, the one held when it was taken.
+       The top holds ``quad_ready`` low after a state write or a reset, waits
+       until no earlier quad is in the block, then sends all eight states.
+     - bench state-change cases (failed before the fix: 4 quads used the old
+       surface with the new factors); top smoke monitor; assertion
+       ``sent_with_no_quad_in_flight``

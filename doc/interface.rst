@@ -383,12 +383,14 @@ strobes select the bytes written.
 in flight. The event counters count in the core clock domain, wrap at 2^32
 and are cleared by a core reset or by ``CONTROL`` bit 1.
 
-A quad uses the blend state that its slice's copy holds when the quad reaches
-the tag stage. A write reaches the slices' copies four core cycles after the
-register is written, so a quad taken after the master has seen ``ctl_bvalid``
-uses the new state. A write to a state that quads in flight use gives each of them
-the old or the new state, so the order is free there. Software waits for
-``BUSY`` to be 0 before it rewrites a state that it needs exactly.
+A quad uses one blend state whole, surface and factors together: the one
+that the registers held when the quad was taken. A write applies to every
+quad taken after its write response, and to none taken before the write was
+accepted; a quad taken in between may use either. A control reset counts as
+a write of the reset values, accepted when the reset begins and answered when
+``quad_ready`` rises after the resend. ``quad_ready`` falls in the core cycle
+after a blend-state register is written, and the write response is not
+delayed.
 
 A flush writes back every tile-cache line and metadata word that is dirty when
 the flush starts, leaves them valid and clean, and then sets ``FLUSH_DONE``.

@@ -91,6 +91,17 @@ Each slice keeps a copy of the eight blend states, written from the ``bs_``
 port, and a quad reads its state in S1. The fields that the blend does not
 use (``BLEND_CTRL`` bits 31:30, 23 and 11) are not stored.
 
+A replay reads its state again, so the top changes the slices' copies only
+while no quad is in the block. After a reset or a blend-state write,
+``quad_ready`` is held low. The broadcast unit waits 8 cycles, and then until
+the distributor, the slice ports and every slice's ``busy`` are clear; a
+slice's ``busy`` covers S0 to S6, where replays pass, and a non-empty miss
+queue. It then sends states 0 to 7 in eight cycles and lets quads in again.
+With no quad in flight ``quad_ready`` is low for 18 cycles after a write; with
+quads in flight, until the last of them is written and up to 3 cycles more. A
+write during the resend restarts it, so software that writes states without
+pause holds quads off for as long.
+
 Same-pixel forward and spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -562,9 +573,9 @@ Beyond what the interface states:
   and ends a flush without ``FLUSH_DONE``. The metadata cache takes no lookup
   during its 256-cycle sweep.
 * A control reset alone lowers ``quad_ready`` at most six core cycles after
-  ``ctl_rst_n`` falls, until the resend ends. Quads already taken complete
-  with the state their slice's copy holds when they reach S1, and quads in the
-  distributor's buffer are still sent. A flush that ends while the control
+  ``ctl_rst_n`` falls, until the resend ends. Quads already taken, including
+  those in the distributor's buffer, complete with the states from before the
+  reset. A flush that ends while the control
   domain is in reset leaves ``FLUSH_DONE`` clear.
 * With both in reset, each follows its own rule, and the resend waits for the
   later of the two.
@@ -572,7 +583,9 @@ Beyond what the interface states:
 After either reset the broadcast unit waits 8 cycles, so that the slices are
 out of reset, then sends states 0 to 7 in eight cycles. ``quad_ready`` rises
 22 cycles after ``rst_n`` rises, and 25 cycles after both resets rise
-together. A register write that arrives during the resend is sent first.
+together, or 24 depending on the ``ctl_clk`` phase. A register write that
+arrives during the resend restarts it (33 cycles after both resets when the
+write comes in their first cycle).
 
 ``quad_ready``, ``ctl_awready`` and ``ctl_wready`` fall from the first core
 reset pipeline stage, one cycle before any unit enters reset. A write whose

@@ -21,7 +21,7 @@ Hierarchy
    * - ``rop_ctl_regs``
      - AXI4-Lite slave and registers (``ctl_clk`` domain)
    * - ``rop_bs_broadcast``
-     - blend-state writes to the slices, and the full resend after a reset
+     - sends all eight states after a reset or a state write, once no quad is in flight
    * - ``rop_distributor``
      - the two-beat quad buffer, per-slice issue, ``quad_ready``
    * - ``rop_slice_port`` (four)

@@ -1,15 +1,16 @@
-// Sends blend-state writes to the slices, and all eight states after a reset.
+// Sends the eight blend states to the slices after a reset or a state write, once no quad is in flight.
 module rop_bs_broadcast (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         ctl_phase,
   input  wire         ctl_run,           // control clock domain out of reset
 
   // from the control registers
   input  wire         bs_write,
-  input  wire [2:0]   bs_write_index,
   input  wire [255:0] blend_ctrl,
   input  wire [255:0] blend_const,
+
+  // quads taken and not yet written
+  input  wire         quads_busy,
 
   // to the slice ports
   output reg          bs_valid,
@@ -17,23 +18,23 @@ module rop_bs_broadcast (
   output reg  [31:0]  bs_ctrl,
   output reg  [31:0]  bs_const,
 
-  output reg          resend_busy
+  output wire         state_hold
 );
 
-  // A control-clock pulse lasts two core cycles, and is taken in the second,
-  // whose closing edge ends it.
-  wire write_event = bs_write & ctl_phase;
-
   // RESEND
-  // Counts 0 to 7 to let the slices leave reset, then sends state 0 to 7 at
-  // counts 8 to 15. A register write takes the cycle and the resend waits.
+  // A reset or a state write restarts the count. Counts 0 to 7 let the slices
+  // leave reset, and the count then stays at 7 until every quad taken before
+  // is written. A missed quad reads its state again when it replays, so a
+  // slice's copy must not change while any quad is queued. Counts 8 to 15 send
+  // state 0 to 7 from the registers.
   reg  [3:0] resend_count;
+  reg        resend_busy;
 
-  wire resend_send = resend_busy & resend_count[3] & ~write_event;
-  wire resend_step = resend_busy & (~resend_count[3] | ~write_event);
+  wire resend_send = resend_busy & resend_count[3];
+  wire resend_step = resend_busy & ((resend_count != 4'd7) | ~quads_busy);
 
   always @(posedge clk) begin
-    if (!rst_n || !ctl_run) begin
+    if (!rst_n || !ctl_run || bs_write) begin
       resend_busy  <= 1'b1;
       resend_count <= 4'd0;
     end else begin
@@ -44,23 +45,27 @@ module rop_bs_broadcast (
     end
   end
 
-  // BROADCAST REGISTER
-  wire [2:0] send_index = write_event ? bs_write_index : resend_count[2:0];
-  wire       send       = write_event | resend_send;
+  // The write pulse holds quad_ready low from the cycle after the register is
+  // written, ahead of the earliest write response handshake.
+  assign state_hold = resend_busy | bs_write;
 
+  // BROADCAST REGISTER
   always @(posedge clk) begin
     if (!rst_n || !ctl_run)
       bs_valid <= 1'b0;
     else
-      bs_valid <= send;
+      bs_valid <= resend_send;
   end
 
+  // The slices take a state only with bs_valid, so the data registers load
+  // every cycle and need no enable.
   always @(posedge clk) begin
-    if (send) begin
-      bs_index <= send_index;
-      bs_ctrl  <= blend_ctrl[32*send_index +: 32];
-      bs_const <= blend_const[32*send_index +: 32];
-    end
+    bs_index <= resend_count[2:0];
+    bs_ctrl  <= blend_ctrl[32*resend_count[2:0] +: 32];
+    bs_const <= blend_const[32*resend_count[2:0] +: 32];
   end
+
+  // ASSERTIONS
+  sent_with_no_quad_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bs_valid |-> !quads_busy);
 
 endmodule

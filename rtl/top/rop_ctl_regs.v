@@ -40,7 +40,6 @@ module rop_ctl_regs (
 
   // events, one control cycle each
   output reg          bs_write,
-  output reg  [2:0]   bs_write_index,
   output reg          flush_start,
   output reg          count_clear
 );
@@ -197,11 +196,6 @@ module rop_ctl_regs (
       flush_start <= write_control & write_data[0];
       count_clear <= write_control & write_data[1];
     end
-  end
-
-  always @(posedge ctl_clk) begin
-    if (write_blend)
-      bs_write_index <= write_word[3:1];
   end
 
   // READ CHANNEL

@@ -14,7 +14,7 @@ module rop_distributor (
   output reg          quad_ready,
 
   // flow control
-  input  wire         resend_busy,
+  input  wire         state_hold,        // blend-state change pending
   input  wire [3:0]   slice_ready,       // from the slice port registers
   input  wire [3:0]   dist_hold,
 
@@ -187,7 +187,7 @@ module rop_distributor (
   wire head_next = take ? (load_target ? 1'b0 : entry_full[1]) : head;
 
   wire full_next  = (|pending_next[3:0]) & (|pending_next[7:4]);
-  wire ready_next = ~full_next & ~resend_busy & reset_ahead_n;
+  wire ready_next = ~full_next & ~state_hold & reset_ahead_n;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -142,7 +142,6 @@ module rop_top (
   wire [127:0] surf_base;
   wire [127:0] meta_base;
   wire         bs_write;
-  wire [2:0]   bs_write_index;
   wire         flush_start;
   wire         count_clear;
   wire         status_busy;
@@ -186,7 +185,6 @@ module rop_top (
     .surf_base       (surf_base),
     .meta_base       (meta_base),
     .bs_write        (bs_write),
-    .bs_write_index  (bs_write_index),
     .flush_start     (flush_start),
     .count_clear     (count_clear)
   );
@@ -196,22 +194,22 @@ module rop_top (
   wire [2:0]  bs_index;
   wire [31:0] bs_ctrl;
   wire [31:0] bs_const;
-  wire        resend_busy;
+  wire        quads_busy;
+  wire        state_hold;
 
   rop_bs_broadcast u_bs_broadcast (
-    .clk            (clk),
-    .rst_n          (core_rst_n[BRANCH_BCAST]),
-    .ctl_phase      (core_phase),
-    .ctl_run        (ctl_branch_n[CTL_BRANCH_CORE]),
-    .bs_write       (bs_write),
-    .bs_write_index (bs_write_index),
-    .blend_ctrl     (blend_ctrl),
-    .blend_const    (blend_const),
-    .bs_valid       (bs_valid),
-    .bs_index       (bs_index),
-    .bs_ctrl        (bs_ctrl),
-    .bs_const       (bs_const),
-    .resend_busy    (resend_busy)
+    .clk         (clk),
+    .rst_n       (core_rst_n[BRANCH_BCAST]),
+    .ctl_run     (ctl_branch_n[CTL_BRANCH_CORE]),
+    .bs_write    (bs_write),
+    .blend_ctrl  (blend_ctrl),
+    .blend_const (blend_const),
+    .quads_busy  (quads_busy),
+    .bs_valid    (bs_valid),
+    .bs_index    (bs_index),
+    .bs_ctrl     (bs_ctrl),
+    .bs_const    (bs_const),
+    .state_hold  (state_hold)
   );
 
   // DISTRIBUTOR
@@ -237,7 +235,7 @@ module rop_top (
     .quad_pos      (quad_pos),
     .quad_state    (quad_state),
     .quad_ready    (quad_ready),
-    .resend_busy   (resend_busy),
+    .state_hold    (state_hold),
     .slice_ready   (port_ready),
     .dist_hold     (dist_hold),
     .out_valid     (dist_valid),
@@ -299,6 +297,7 @@ module rop_top (
     .slice_busy         (port_busy),
     .chain_valid        (chain_valid[4:1]),
     .mem_busy           (mem_busy),
+    .quads_busy         (quads_busy),
     .busy               (status_busy)
   );
 

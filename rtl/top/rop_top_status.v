@@ -20,6 +20,7 @@ module rop_top_status (
   input  wire [3:0] slice_busy,
   input  wire [3:0] chain_valid,
   input  wire       mem_busy,
+  output reg        quads_busy,          // a quad taken and not yet written
   output reg        busy
 );
 
@@ -95,17 +96,22 @@ module rop_top_status (
 
   // BUSY
   // A quad on a slice's port shows in that slice's busy within three cycles,
-  // so the top covers those cycles itself.
+  // so the top covers those cycles itself. A slice's busy also covers its
+  // queued misses and their replays, so quads_busy falls only once every quad
+  // taken has been written.
   reg [2:0] recent_quad;
+
+  wire quads_in_flight = dist_busy | (|port_quad_valid) | (|recent_quad) | (|slice_busy);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       recent_quad <= 3'd0;
+      quads_busy  <= 1'b0;
       busy        <= 1'b0;
     end else begin
       recent_quad <= {recent_quad[1:0], |port_quad_valid};
-      busy        <= dist_busy | (|port_quad_valid) | (|recent_quad) | (|slice_busy) |
-                     (|chain_valid) | mem_busy | enc_busy;
+      quads_busy  <= quads_in_flight;
+      busy        <= quads_in_flight | (|chain_valid) | mem_busy | enc_busy;
     end
   end
 

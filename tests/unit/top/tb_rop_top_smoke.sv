@@ -418,6 +418,26 @@ module tb_rop_top_smoke;
     resend_before = (dut.u_bs_broadcast.resend_busy !== 1'b0);
   end
 
+  // BLEND-STATE MONITOR
+  // quad_ready falls in the cycle after a state write, and no state reaches a
+  // slice while a quad taken before is still on its way there.
+  bit state_write_before = 1'b0;
+  int last_port_quad     = -100;
+
+  always @(negedge clk) begin
+    if (state_write_before && quad_ready !== 1'b0)
+      fail("quad_ready high in the cycle after a blend-state write");
+    state_write_before = (dut.bs_write === 1'b1);
+    if (dut.slice_quad_valid !== 4'd0)
+      last_port_quad = cycle;
+    if (dut.slice_bs_valid !== 4'd0 && rst_n === 1'b1) begin
+      if (expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size() != 0)
+        fail("blend state sent while quads taken before it wait in the top");
+      if (cycle - last_port_quad <= 3)
+        fail("blend state sent within three cycles of a quad on a slice port");
+    end
+  end
+
   // Control handshake outputs stay low through a control reset
   bit ctl_reset_seen = 1'b0;
 
@@ -488,6 +508,7 @@ module tb_rop_top_smoke;
   // SEQUENCE
   reg [31:0] value;
   int        release_cycle;
+  int        writes_before;
   int        beats_before;
   longint    quads_at_release;
 
@@ -511,10 +532,9 @@ module tb_rop_top_smoke;
     join
     wait_cycles(10);
     check_copies();
-    for (int s = 0; s < 4; s++) begin
-      if (s == 0 && dut.u_slice0.bs_writes != 9) fail("slice 0 did not get nine blend-state writes");
-      if (s == 3 && dut.u_slice3.bs_writes != 9) fail("slice 3 did not get nine blend-state writes");
-    end
+    // The write restarts the resend, so the slices see state 0 to 7 at least once after it
+    if (dut.u_slice0.bs_writes < 8 || dut.u_slice3.bs_writes < 8)
+      fail("slices 0 and 3 did not get all eight blend states");
     check_read(12'h008, 32'h3F7F_F7FF);
 
     // Registers, masks, strobes and unmapped addresses
@@ -624,6 +644,34 @@ module tb_rop_top_smoke;
     check_read(12'h064, 32'h0);
     axi_write(12'h060, 32'h1, 4'h0);
     check_read(12'h064, 32'h0);
+
+    // A state write waits until every quad taken before it has left the top
+    // and the slices are idle
+    $display("cycle %0d: a state write waits for quads in flight and busy slices", cycle);
+    dut.u_slice1.ready_level = 1'b0;
+    source_mode = 1;
+    source_on   = 1'b1;
+    wait_cycles(20);
+    source_on = 1'b0;
+    writes_before = dut.u_slice1.bs_writes;
+    dut.u_slice2.busy_level = 1'b1;
+    axi_write(12'h028, 32'h0123_4567, 4'hF);
+    wait_cycles(40);
+    if (quad_ready !== 1'b0)
+      fail("quad_ready high while a state write waits for quads in flight");
+    dut.u_slice1.ready_level = 1'b1;
+    drain();
+    wait_cycles(30);
+    if (dut.u_slice1.bs_writes != writes_before)
+      fail("blend state sent while a slice is busy");
+    dut.u_slice2.busy_level = 1'b0;
+    wait_ready();
+    // the last state is still in the port register when quad_ready rises
+    wait_cycles(2);
+    if (dut.u_slice1.bs_writes != writes_before + 8)
+      fail($sformatf("a state write sent %0d states, not the eight once", dut.u_slice1.bs_writes - writes_before));
+    check_copies();
+    drain();
 
     // Core reset alone in mid-traffic, then an access in its first cycle
     $display("cycle %0d: core reset alone in mid-traffic, then an access in its first cycle", cycle);

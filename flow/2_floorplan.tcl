@@ -93,11 +93,11 @@ proc place_fixed {inst x y orient} {
 }
 
 # A column of macros from y upwards, each on the one below
-proc place_stack {insts x y orient} {
+proc place_stack {insts x y orient {gap 0.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst $insts {
     place_fixed $inst $x $y $orient
-    set y [expr {double([[$inst getBBox] yMax]) / $dbu}]
+    set y [expr {double([[$inst getBBox] yMax]) / $dbu + $gap}]
   }
 }
 
@@ -154,11 +154,13 @@ if {$level eq "rop_slice"} {
   set meta_width [expr {double([$meta getWidth]) / $dbu}]
   set meta_height [expr {double([$meta getHeight]) / $dbu}]
   set ways [instances_by_index $meta_master 2]
-  place_stack [dict values $ways] [expr {$core_x1 - $meta_width}] [expr {$band_centre - $meta_height}] R0
+  # The top's memories keep a row pair apart in their stacks: abutting
+  # encoder banks left their M4 shapes closer than the spacing rule (run 011)
+  place_stack [dict values $ways] [expr {$core_x1 - $meta_width}] [expr {$band_centre - $meta_height - $stack_gap / 2}] R0 $stack_gap
   set encoder [[ord::get_db] findMaster $encoder_master]
   set encoder_height [expr {double([$encoder getHeight]) / $dbu}]
   set encoder_banks [instances_by_index $encoder_master 2]
-  place_stack [dict values $encoder_banks] $column_x0 [expr {$band_centre - $encoder_height}] MY
+  place_stack [dict values $encoder_banks] $column_x0 [expr {$band_centre - $encoder_height - $stack_gap / 2}] MY $stack_gap
 
   # CODEC FENCE
   # The codec is held to the column over the whole core height, under the L2

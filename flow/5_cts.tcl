@@ -8,6 +8,21 @@ read_db $results/4_place_detail.odb
 read_constraints
 set_layers
 
+# FENCES OFF
+# A fence has placed its cells by now. Clock, hold and repair buffers join no
+# group, so an exclusive fence keeps them out of its own column: at the top
+# they were legalized into the channel beside it, far from their registers,
+# which overflowed that channel in global route and left register clock pins
+# at 170 ps of slew (run 010). From the tree on, the cells stay where they
+# stand and new cells may go anywhere.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # CLOCK TREE
 # Clock wires are estimated on M5, the middle of the clock layers, in place of
 # the platform's average over all layers.

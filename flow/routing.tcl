@@ -6,11 +6,10 @@
 # final extraction were seen to take from a level's own figures.
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size 24
-set cts_cluster_diameter 40
-# A level's settings may set its own hold margins first: every ps of margin
+# A level's settings may set its own margins and leaf clusters first: every ps of margin
 # pads the many short scan links between neighbouring flops.
-foreach {name value} {setup_margin 15 hold_margin 8 eco_setup_margin 10 eco_hold_margin 6} {
+foreach {name value} {setup_margin 15 hold_margin 8 eco_setup_margin 10 eco_hold_margin 6
+    cts_cluster_size 24 cts_cluster_diameter 40} {
   if {![info exists $name]} {
     set $name $value
   }

@@ -151,6 +151,40 @@ proc serpentine {members head_xy tail_xy} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }
 }
 
+# CLOCK GROUPS
+# Neighbours on a chain that hang under different clock gates see the skew
+# between gated branches, which the tree balances only coarsely, and each such
+# link then needs hold buffers in shift. A band is therefore walked gate by
+# gate: the groups of flops that share a clock net are taken in the
+# serpentine order of their centres, and each group in its own serpentine.
+proc serpentine_grouped {members head_xy tail_xy} {
+  set groups [dict create]
+  foreach member $members {
+    set inst [lindex $member 3]
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key $member
+  }
+  set centres {}
+  dict for {key group} $groups {
+    set sx 0
+    set sy 0
+    foreach member $group {
+      set sy [expr {$sy + [lindex $member 0]}]
+      set sx [expr {$sx + [lindex $member 1]}]
+    }
+    set count [llength $group]
+    lappend centres [list [expr {$sy / $count}] [expr {$sx / $count}] $key $key]
+  }
+  set centres [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $centres]]]
+  set ordered {}
+  foreach key [serpentine $centres $head_xy $tail_xy] {
+    set group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 [dict get $groups $key]]]]
+    lappend ordered {*}[serpentine $group $head_xy $tail_xy]
+  }
+  return $ordered
+}
+
 # STITCH
 # Chain i runs from scan_in[i] to scan_out[i]. At the top it passes the
 # slices in a row as the netlist joins them, and takes the top's own flops on
@@ -187,7 +221,7 @@ foreach chain $band_order {
     lappend tips [lindex $members $best 3]
     set members [lreplace $members $best $best]
   }
-  set ordered [list [lindex $tips 0] {*}[serpentine $members $head_xy $tail_xy] [lindex $tips 1]]
+  set ordered [list [lindex $tips 0] {*}[serpentine_grouped $members $head_xy $tail_xy] [lindex $tips 1]]
   foreach inst $ordered {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {

@@ -40,10 +40,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
-# POWER
-# The register files' own views carry no power; each is taken at 4 mW.
-[power]
-macro_mw.fakeregfile_128x64 = 4.0
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["bs_ctrl[11]", "bs_ctrl[23]", "bs_ctrl[30]", "bs_ctrl[31]"]
+reason = "blend-control bits that the blend does not use and the slice does not store (Specification, Tile cache and blend states)"
 
 # SCAN
 [[inserted]]

@@ -35,6 +35,44 @@ lef = "build/rop_slice/views/rop_slice.lef"
 gds = "build/rop_slice/pnr/6_final.gds"
 lib = { slow = "build/rop_slice/views/rop_slice_SS.lib", typical = "build/rop_slice/views/rop_slice_TT.lib", fast = "build/rop_slice/views/rop_slice_FF.lib" }
 
+# POWER SOURCES
+# The bumps sit over the M9 straps, 40 um apart along x (one per strap pair)
+# and 52 um apart along y, four rows over the 207 um height: each rail is fed
+# at these points alone, not over every strap. VDD straps stand at 12.28 um
+# plus 40 um steps, VSS straps at 9.08 um plus 40 um steps (the power grid of
+# the layout flow).
+[power]
+sources.VDD = [
+  ["M9", 12.28, 26.0], ["M9", 12.28, 78.0], ["M9", 12.28, 130.0], ["M9", 12.28, 182.0],
+  ["M9", 52.28, 26.0], ["M9", 52.28, 78.0], ["M9", 52.28, 130.0], ["M9", 52.28, 182.0],
+  ["M9", 92.28, 26.0], ["M9", 92.28, 78.0], ["M9", 92.28, 130.0], ["M9", 92.28, 182.0],
+  ["M9", 132.28, 26.0], ["M9", 132.28, 78.0], ["M9", 132.28, 130.0], ["M9", 132.28, 182.0],
+  ["M9", 172.28, 26.0], ["M9", 172.28, 78.0], ["M9", 172.28, 130.0], ["M9", 172.28, 182.0],
+  ["M9", 212.28, 26.0], ["M9", 212.28, 78.0], ["M9", 212.28, 130.0], ["M9", 212.28, 182.0],
+  ["M9", 252.28, 26.0], ["M9", 252.28, 78.0], ["M9", 252.28, 130.0], ["M9", 252.28, 182.0],
+  ["M9", 292.28, 26.0], ["M9", 292.28, 78.0], ["M9", 292.28, 130.0], ["M9", 292.28, 182.0],
+  ["M9", 332.28, 26.0], ["M9", 332.28, 78.0], ["M9", 332.28, 130.0], ["M9", 332.28, 182.0],
+  ["M9", 372.28, 26.0], ["M9", 372.28, 78.0], ["M9", 372.28, 130.0], ["M9", 372.28, 182.0],
+  ["M9", 412.28, 26.0], ["M9", 412.28, 78.0], ["M9", 412.28, 130.0], ["M9", 412.28, 182.0],
+  ["M9", 452.28, 26.0], ["M9", 452.28, 78.0], ["M9", 452.28, 130.0], ["M9", 452.28, 182.0],
+  ["M9", 492.28, 26.0], ["M9", 492.28, 78.0], ["M9", 492.28, 130.0], ["M9", 492.28, 182.0],
+]
+sources.VSS = [
+  ["M9", 9.08, 26.0], ["M9", 9.08, 78.0], ["M9", 9.08, 130.0], ["M9", 9.08, 182.0],
+  ["M9", 49.08, 26.0], ["M9", 49.08, 78.0], ["M9", 49.08, 130.0], ["M9", 49.08, 182.0],
+  ["M9", 89.08, 26.0], ["M9", 89.08, 78.0], ["M9", 89.08, 130.0], ["M9", 89.08, 182.0],
+  ["M9", 129.08, 26.0], ["M9", 129.08, 78.0], ["M9", 129.08, 130.0], ["M9", 129.08, 182.0],
+  ["M9", 169.08, 26.0], ["M9", 169.08, 78.0], ["M9", 169.08, 130.0], ["M9", 169.08, 182.0],
+  ["M9", 209.08, 26.0], ["M9", 209.08, 78.0], ["M9", 209.08, 130.0], ["M9", 209.08, 182.0],
+  ["M9", 249.08, 26.0], ["M9", 249.08, 78.0], ["M9", 249.08, 130.0], ["M9", 249.08, 182.0],
+  ["M9", 289.08, 26.0], ["M9", 289.08, 78.0], ["M9", 289.08, 130.0], ["M9", 289.08, 182.0],
+  ["M9", 329.08, 26.0], ["M9", 329.08, 78.0], ["M9", 329.08, 130.0], ["M9", 329.08, 182.0],
+  ["M9", 369.08, 26.0], ["M9", 369.08, 78.0], ["M9", 369.08, 130.0], ["M9", 369.08, 182.0],
+  ["M9", 409.08, 26.0], ["M9", 409.08, 78.0], ["M9", 409.08, 130.0], ["M9", 409.08, 182.0],
+  ["M9", 449.08, 26.0], ["M9", 449.08, 78.0], ["M9", 449.08, 130.0], ["M9", 449.08, 182.0],
+  ["M9", 489.08, 26.0], ["M9", 489.08, 78.0], ["M9", 489.08, 130.0], ["M9", 489.08, 182.0],
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

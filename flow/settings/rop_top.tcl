@@ -7,11 +7,12 @@ set core_margin 1.08            ;# die edge to core, four rows
 set die_step_x 0.432
 set die_step_y 2.16
 set channel_width 10.0          ;# the specification's widest channel
-# The codec column takes the codec's 6,700 um2 at about 63% of the rows left
-# beside its memories, which needs 62 um. The width of 2.5 times the height
-# then rounds it to 62.4 um. The strips are sized by the wires of the trial
+# The codec column took the codec's 6,700 um2 at about 63% of the rows left
+# beside its memories in 62 um. After the clock tree it also holds about
+# 2,000 clock buffers and most of the top's 5,500 hold buffers, and its west
+# side overflowed in global route at 153% (run 009), so it is 80 um wide. The strips are sized by the wires of the trial
 # route at their busiest cut, against their M4 and M6 tracks.
-set codec_width 62.0
+set codec_width 80.0
 set south_strip 18.0            ;# about 500 quad crossbar wires against 668 tracks
 set north_strip 34.0            ;# about 1,000 bus wires against 1,298 tracks
 set slice_master rop_slice
@@ -25,6 +26,7 @@ set core_aspect_target 2.5      ;# width over height
 set meta_master fakeram_256x64
 set encoder_master fakeregfile_64x64
 set macro_halo 2.0
+set stack_gap 0.54             ;# between memories stacked in the codec column
 
 # The units held to the codec column, by instance name. The fill bus stays
 # out, since its lanes stand at the slices' north edges.
@@ -68,6 +70,13 @@ set place_density 0.45
 # hand than the slices, which are 4 to 6 ps worse flat than alone.
 set hold_margin 3
 set eco_hold_margin 2
+
+# CLOCK TREE
+# The top's registers spread over strips and a column 200 to 500 um apart;
+# smaller leaf clusters keep the last wire to each register short, which at
+# 40 um left clock pins at 73 to 81 ps of slew even at the fast corner.
+set cts_cluster_size 16
+set cts_cluster_diameter 20
 
 # SPARES
 set spare_square 20.0

@@ -7,6 +7,7 @@ MAKEFLAGS += --no-builtin-rules
 include tools/tools.mk
 include tools/checks.mk
 include tools/netsim.mk
+include tools/review.mk
 
 LEVELS := rop_slice rop_top
 BUILD := build

@@ -89,7 +89,7 @@
       "+test=fills",
       "+test=evict",
       "+test=surfaces",
-      "+test=core_reset",
+      "+test=core_reset +l2_release=5",
       "+test=ctl_reset",
       "+test=codec",
       "+test=regs",

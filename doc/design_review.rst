@@ -119,8 +119,11 @@ Second review
 -------------
 
 A second reading of the plan against the requirements gave six more cases,
-none of them run at the time. Each has a directed bench run now, and the
-table gives what that run shows on the current RTL.
+none of them run at the time. Each is now a directed phase of a bench run,
+checked at the ports; the checks that need the block's internals are in the
+review bench (``make review``), which is outside sign-off. Cases 13 to 16
+were already handled by the RTL, case 17 needed an integration rule, and
+case 18 failed and is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +144,10 @@ table gives what that run shows on the current RTL.
        and timed for each slice. The last quad is on the slice port seven
        cycles before row 0 and the next one two cycles after it, with no slack
        either side.
-     - bench ``test=fill_collide``, with the testbench's write-port monitor and
-       its count of quad writes that reach the banks in each slice
+     - bench ``test=fills`` (fill-collide phase: lost quad writes show in the
+       memory image); review bench (``make review``): write-port collision
+       monitor and the count of quad writes that reach the banks in each
+       slice
    * - 14
      - A quad to a tile whose dirty line was just taken as a victim missed
        into a clean line, and its fill was read from the L2 slice before the
@@ -152,7 +157,7 @@ table gives what that run shows on the current RTL.
        read out and after the last row of any granted eviction. A slice takes
        no quad while it has flush evictions left, so a line cleaned by a flush
        is not seen by a quad during that flush.
-     - bench ``test=evict_overtake``: the tile is read only after its
+     - bench ``test=evict`` (overtake phase): the tile is read only after its
        write-back ends, and the memory matches the reference
    * - 15
      - Writebacks and quads shared the miss queue, so with every line dirty
@@ -161,8 +166,8 @@ table gives what that run shows on the current RTL.
      - high
      - The victim's old tag stays in the allocation list, so a writeback never
        takes a queue entry.
-     - bench ``test=dirty_storm``, with a progress timeout; slice assertion on
-       a full queue
+     - bench ``test=miss_storm`` (dirty-storm phase), with a progress
+       timeout; slice assertion on a full queue
    * - 16
      - Two encoder buffer halves with a grant only after a half is freed took
        at least 21 cycles for two raw tiles, about 24 bytes per clock of
@@ -172,7 +177,8 @@ table gives what that run shows on the current RTL.
        8.00 cycles a tile (32.0 bytes per clock), and raw misses with dirty
        victims reach 62.0 bytes per clock over the steady part of the window
        at an L2 latency of 24.
-     - bench ``test=evict_rate``
+     - bench ``test=workload`` (eviction-rate phase, against 30.4 and 60.8
+       bytes per clock)
    * - 17
      - The L2 slice's end of the port left reset before the block's credit
        counters and granted credits that the block dropped, for good.
@@ -182,8 +188,10 @@ table gives what that run shows on the current RTL.
        ``rst_n`` closes. A credit in the cycle that the sixth edge closes is
        kept, and one a cycle earlier is lost; two cycles are left for a
        synchronizer that resolves late.
-     - bench ``test=l2_start`` at that limit; every run compares both ends'
-       credit counts at rest
+     - bench ``test=core_reset +l2_release=5``: the whole run at that limit,
+       and the block must spend every credit the L2 end granted; the same run
+       with ``+l2_release=4`` fails (15 of 16 of each); review bench compares
+       both ends' credit counts whenever the port is quiet
    * - 18
      - A quad that missed read its blend state again when it replayed, so a
        state rewritten or reset while it waited gave it the old surface with
@@ -192,6 +200,6 @@ table gives what that run shows on the current RTL.
      - A quad uses one blend state whole, the one held when it was taken.
        The top holds ``quad_ready`` low after a state write or a reset, waits
        until no earlier quad is in the block, then sends all eight states.
-     - bench state-change cases (failed before the fix: 4 quads used the old
-       surface with the new factors); top smoke monitor; assertion
-       ``sent_with_no_quad_in_flight``
+     - bench ``test=ctl_reset`` (state-change phases; failed before the fix:
+       4 quads used the old surface with the new factors); top smoke monitor;
+       assertion ``sent_with_no_quad_in_flight``

@@ -163,6 +163,55 @@ def blend_quad(state, tile, quad_pos, color, coverage):
     return tile
 
 
+# BLEND STATES IN FLIGHT
+
+class StateHistory:
+    """Which blend state a quad uses, by the cycle in which it is taken at the south port.
+
+    A quad uses one state whole, surface and factors together. A register write
+    applies to every quad taken after its write response and to none taken
+    before the write was accepted; a quad taken in between uses either. A
+    control reset writes the reset value to all eight states, accepted when the
+    reset begins and answered when quad_ready rises after the resend.
+    """
+
+    def __init__(self):
+        self.writes = []
+
+    def write(self, accepted, answered, index, state):
+        self.writes.append((accepted, answered, index, state))
+
+    def control_reset(self, begins, ready):
+        for index in range(8):
+            self.write(begins, ready, index, BlendState())
+
+    def states_for(self, taken, index):
+        settled = BlendState()
+        open_writes = []
+        for accepted, answered, i, state in sorted(self.writes, key=lambda w: w[1]):
+            if i != index or accepted >= taken:
+                continue
+            if answered < taken:
+                settled = state
+                open_writes = []
+            else:
+                open_writes.append(state)
+        return [settled] + open_writes
+
+
+def quad_outcomes(states, tiles, quad_pos, color, coverage):
+    """Every legal result of one quad: (surface, tile after) for each state it may use.
+
+    tiles maps a surface to the quad's tile on that surface, which is left as it is.
+    """
+    outcomes = []
+    for state in states:
+        tile = copy_tile(tiles[state.surface])
+        blend_quad(state, tile, quad_pos, color, coverage)
+        outcomes.append((state.surface, tile))
+    return outcomes
+
+
 # ROWS AND SECTORS
 
 def row_to_bits(row):

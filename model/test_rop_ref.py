@@ -280,6 +280,50 @@ class MemoryImageTest(unittest.TestCase):
         self.assertEqual([ref.slice_of(t) for t in (0, 1, 6, 0xFFFFFF)], [0, 1, 2, 3])
 
 
+class StateHistoryTest(unittest.TestCase):
+
+    def setUp(self):
+        self.old = ref.BlendState.make(1, 0, ref.OP_ADD, 1, 0, ref.OP_ADD, surface=1)
+        self.new = ref.BlendState.make(1, 1, ref.OP_ADD, 1, 1, ref.OP_ADD, surface=2)
+        self.history = ref.StateHistory()
+        self.history.write(10, 12, 3, self.old)
+        self.history.write(200, 206, 3, self.new)
+
+    def surfaces(self, taken):
+        return [state.surface for state in self.history.states_for(taken, 3)]
+
+    def test_quads_before_the_write_use_the_old_state(self):
+        # a quad taken at 50 that waits for its fill until after 206 still uses the old state
+        self.assertEqual(self.surfaces(50), [1])
+        self.assertEqual(self.surfaces(200), [1])
+
+    def test_quads_after_the_response_use_the_new_state(self):
+        self.assertEqual(self.surfaces(207), [2])
+
+    def test_quads_in_between_use_either_whole(self):
+        self.assertEqual(self.surfaces(203), [1, 2])
+
+    def test_other_states_and_reset_values(self):
+        self.assertEqual(self.history.states_for(50, 2)[0].ctrl, ref.BLEND_CTRL_RESET)
+        self.assertEqual(self.surfaces(5), [0])
+
+    def test_old_surface_with_new_factors_is_no_outcome(self):
+        rng = random.Random(5)
+        tiles = {1: random_tile(rng), 2: random_tile(rng)}
+        color = rng.getrandbits(128) & int("3F" * 16, 16)
+        outcomes = ref.quad_outcomes(self.history.states_for(203, 3), tiles, 6, color, 0xF)
+        mixed = ref.blend_quad(self.new, ref.copy_tile(tiles[1]), 6, color, 0xF)
+        self.assertEqual([surface for surface, _ in outcomes], [1, 2])
+        self.assertNotIn((1, mixed), outcomes)
+        self.assertEqual(tiles[1], ref.copy_tile(tiles[1]))
+
+    def test_control_reset(self):
+        self.history.control_reset(300, 330)
+        self.assertEqual(self.surfaces(299), [2])
+        self.assertEqual(self.surfaces(320), [2, 0])
+        self.assertEqual(self.history.states_for(331, 3)[0].ctrl, ref.BLEND_CTRL_RESET)
+
+
 class VectorTest(unittest.TestCase):
 
     def test_vectors_match_the_model(self):

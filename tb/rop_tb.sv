@@ -116,6 +116,9 @@ module rop_tb;
     end else begin
       if (report.first_error == "")
         report.first_error = "L2 port rule broken, see the errors above";
+      // only the first errors are printed, so each phase's count shows where the rest fell
+      foreach (report.phase_errors[phase])
+        $display("ERRORS %0d in phase %s", report.phase_errors[phase], phase);
       $display("BENCH FAIL test=%s seed=%0d: %0d errors, first: %s", test_name, seed, total, report.first_error);
     end
     $finish;

@@ -10,9 +10,11 @@ package rop_tb_env;
     string  first_error = "";
     longint cycle = 0;
     string  phase = "reset";
+    int     phase_errors [string];
 
     function void fail(string message);
       errors++;
+      phase_errors[phase] = phase_errors.exists(phase) ? phase_errors[phase] + 1 : 1;
       if (first_error == "")
         first_error = message;
       if (errors <= 40)
@@ -95,12 +97,15 @@ package rop_tb_env;
   class rop_tb_l2_state;
     int     latency = 8;                    // cycles from a read request on the port to its first beat, 1 or more
     bit     hold_writes = 1'b0;             // withhold write credits
+    bit     hold_reads = 1'b0;              // withhold read credits
     bit     whole_read_credits = 1'b0;      // start a read only when every fill credit it needs is held
     int     release_cycles = 16;            // first credits this many cycles after rst_n rises
     bit     slow_reads [logic [31:0]];      // reads of these addresses take slow_extra cycles more
     int     slow_extra = 0;
     int     credit_limit = 16;
     int     outstanding = 0;                // reads not yet answered in full
+    int     read_credits_held = 0;          // granted to the block and not yet spent
+    int     write_credits_held = 0;
     int     errors = 0;
     bit     measure = 1'b0;
     longint fill_bytes = 0;
@@ -869,6 +874,8 @@ package rop_tb_env;
     longint           taken_quads = 0;
     longint           discarded_quads = 0;
     longint           dropped_quads = 0;
+    bit               classify = 1'b0;
+    lane_t            classified [$];
 
     function new(rop_tb_scoreboard sb, rop_tb_registers regs, rop_tb_random random);
       this.sb = sb;
@@ -881,6 +888,12 @@ package rop_tb_env;
       for (int i = 0; i < 4; i++) begin
         if (!beat.valid[i])
           continue;
+        // the test itself decides which state each of these used
+        if (classify) begin
+          classified.push_back(beat.lane[i]);
+          sb.quads_taken++;
+          continue;
+        end
         state = int'(beat.lane[i].state);
         if (regs.states_ambiguous)
           sb.accept_quad(beat.lane[i], regs.window_ctrl_a[state], regs.window_const_a[state],

@@ -214,7 +214,7 @@ module rop_tb_l2 (
       end
       rd_credit_next = 1'b0;
       wr_credit_next = 1'b0;
-      if (owed_read_credits > 0) begin
+      if (owed_read_credits > 0 && !state.hold_reads) begin
         rd_credit_next = 1'b1;
         owed_read_credits--;
       end
@@ -226,6 +226,8 @@ module rop_tb_l2 (
         fail("model holds more read credits than its limit");
     end
     state.outstanding = outstanding_reads();
+    state.read_credits_held = block_read_credits;
+    state.write_credits_held = block_write_credits;
     cycle++;
   end
 

@@ -222,9 +222,13 @@ package rop_tb_seq;
     endtask
 
     task flush();
+      axi_write(ADDR_CONTROL, 32'h1);
+      wait_flush_done();
+    endtask
+
+    task wait_flush_done();
       logic [31:0] status;
       longint start;
-      axi_write(ADDR_CONTROL, 32'h1);
       start = vif.cycle;
       status = '0;
       while (status[STATUS_FLUSH_DONE] !== 1'b1) begin
@@ -407,6 +411,7 @@ package rop_tb_seq;
                               sb.tile_writes - writes_before, 4 * miss_tiles));
       cycles(260);
 
+      evict_rate(200);
       finish_checks();
       $display("FIGURE blend_lanes %0d", BLEND_LANES);
       $display("FIGURE hit_pixels_per_clock %0.3f", hit_rate);
@@ -416,7 +421,8 @@ package rop_tb_seq;
       $display("FIGURE miss_start_ns %0d", miss_start_ns);
     endtask
 
-    // Back-to-back misses to new tiles of one slice; no accepted quad may be lost
+    // Misses with every line dirty, then back-to-back misses to new tiles of one slice; no accepted
+    // quad may be lost
     task test_miss_storm();
       watchdog_cycles = 40000;
       l2.latency = 48;
@@ -427,6 +433,11 @@ package rop_tb_seq;
       write_state(1, state_additive(0), 32'h0);
       write_state(2, state_over(0), 32'h0);
       settle_states();
+
+      // the storms below start from clean lines
+      dirty_storm(400);
+      flush();
+      l2.latency = 48;
 
       // additive sources are small, so that every quad shows in the sum
       report.phase = "storm slice 0";
@@ -580,6 +591,7 @@ package rop_tb_seq;
         end
       wait_idle();
       report.note($sformatf("closest tile fills %0d cycles apart", sb.tile_fill_gap_min));
+      fill_collide(500);
       finish_checks();
     endtask
 
@@ -756,6 +768,7 @@ package rop_tb_seq;
       end
       wait_drained();
       l2.hold_writes = 1'b0;
+      evict_overtake(200);
       finish_checks();
     endtask
 
@@ -815,6 +828,8 @@ package rop_tb_seq;
       longint write_done_cycle;
       watchdog_cycles = 60000;
       l2.latency = 12;
+      if ($value$plusargs("l2_release=%d", l2.release_cycles))
+        report.note($sformatf("L2 credits from %0d cycles after rst_n rises", l2.release_cycles));
       start_run();
       report.phase = "setup";
       program_layout();
@@ -823,6 +838,8 @@ package rop_tb_seq;
       write_state(2, state_additive(1), 32'h0);
       write_state(3, random_blend_state(1), rng.next32());
       settle_states();
+
+      l2_start();
 
       report.phase = "before reset";
       push_random_quads(300, 24, 4);
@@ -975,6 +992,7 @@ package rop_tb_seq;
       write_state(3, random_blend_state(0), rng.next32());
       settle_states();
       push_random_quads(300, 48, 4);
+      state_change(100);
       finish_checks();
     endtask
 
@@ -1281,6 +1299,538 @@ package rop_tb_seq;
         l2.hold_writes = 1'b0;
       end
       finish_checks();
+    endtask
+
+    // FILL ROWS AGAINST STEADY HITS
+    // Hits stream to every slice while fills arrive at the earliest beat the L2 rules allow, to one
+    // slice at a time and then to all four. A quad write that a fill row displaces on a bank's write
+    // port shows in the memory image at the final flush.
+    task push_hits_around(int slice, logic [23:0] miss_tile, int base);
+      stim.push_lane(make_lane(1, miss_tile, rng.below(16), rng.color4(), 4'hF));
+      for (int k = 1; k < 4; k++)
+        stim.push_lane(make_lane(1, slice_tile((slice + k) % 4, base + rng.below(16)), rng.below(16), rng.color4(),
+                                 4'hF));
+      for (int k = 0; k < 4; k++)
+        stim.push_lane(make_lane(1, slice_tile(k, base + rng.below(16)), rng.below(16), rng.color4(), 4'hF));
+    endtask
+
+    task fill_collide(int base);
+      int order [4];
+      report.phase = "fill collide setup";
+      wait_idle();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_over(0), 32'h0);
+      settle_states();
+      l2.latency = 1;
+
+      report.phase = "fill collide warm";
+      for (int index = base; index < base + 16; index++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, index), KIND_MIXED);
+          stim.push_lane(make_lane(0, slice_tile(s, index), 0, rng.color4(), 4'hF));
+        end
+      wait_idle();
+
+      // slice 3 is nearest the decoder and slice 0 farthest, so their holds differ most
+      order[0] = 3;
+      order[1] = 0;
+      order[2] = 2;
+      order[3] = 1;
+      for (int burst = 0; burst < 4; burst++) begin
+        report.phase = $sformatf("fills to slice %0d in hits", order[burst]);
+        for (int j = 0; j < 12; j++) begin
+          sb.prepare(0, slice_tile(order[burst], base + 40 + 12 * burst + j), KIND_MIXED);
+          push_hits_around(order[burst], slice_tile(order[burst], base + 40 + 12 * burst + j), base);
+        end
+        wait_drained();
+      end
+
+      report.phase = "fills to every slice in hits";
+      for (int j = 0; j < 24; j++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(order[s], base + 100 + j), KIND_RAW);
+          push_hits_around(order[s], slice_tile(order[s], base + 100 + j), base);
+        end
+      wait_idle();
+    endtask
+
+    // EVICTION OVERTAKEN BY A FILL OF THE SAME TILE
+    // Every line is dirty and tile index base is each slice's least recently used. Write credits are
+    // withheld and slices 0, 2 and 3 evict until the encoder stalls. A miss in slice 1 then takes W
+    // (index base) as its victim, whose eviction cannot leave, and the next quad goes to W itself and
+    // misses. W must not be read from the L2 slice before its write-back has ended, and the memory
+    // must end as the reference blends it.
+    task evict_overtake(int base);
+      logic [31:0] w_address;
+      longint      w_read = -1;
+      longint      w_written = -1;
+      longint      release_cycle;
+      bit          watching;
+      int          writes_before;
+      report.phase = "overtake setup";
+      wait_idle();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_additive(0), 32'h0);
+      settle_states();
+      l2.latency = 8;
+
+      report.phase = "overtake warm";
+      for (int index = base; index < base + 32; index++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, index), KIND_RAW);
+          stim.push_lane(make_lane(0, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+        end
+      wait_idle();
+
+      // hits in index order leave index base the oldest line of each slice, whatever the misses did
+      for (int index = base; index < base + 32; index++)
+        for (int s = 0; s < 4; s++)
+          stim.push_lane(make_lane(0, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+      wait_idle();
+      for (int s = 0; s < 4; s++)
+        for (int index = base + 32; index < base + 48; index++)
+          sb.prepare(0, slice_tile(s, index), KIND_RAW);
+
+      w_address = sb.key_tile_address(sb.key_of(0, slice_tile(1, base)));
+      watching = 1'b1;
+      fork
+        begin
+          while (watching) begin
+            @(negedge vif.clk);
+            if (vif.l2_rd_valid === 1'b1 && vif.l2_rd_addr == w_address && w_read < 0)
+              w_read = vif.cycle;
+            if (vif.l2_wr_valid === 1'b1 && vif.l2_wr_addr[31:8] == w_address[31:8] && vif.l2_wr_last === 1'b1
+                && w_written < 0)
+              w_written = vif.cycle;
+          end
+        end
+      join_none
+
+      report.phase = "encoder stalled";
+      l2.hold_writes = 1'b1;
+      writes_before = l2.writes_total;
+      for (int index = base + 32; index < base + 36; index++) begin
+        stim.push_lane(make_lane(1, slice_tile(0, index), rng.below(16), rng.color4() & {4{32'h1F1F_1F1F}}, 4'hF));
+        stim.push_lane(make_lane(1, slice_tile(2, index), rng.below(16), rng.color4() & {4{32'h1F1F_1F1F}}, 4'hF));
+        stim.push_lane(make_lane(1, slice_tile(3, index), rng.below(16), rng.color4() & {4{32'h1F1F_1F1F}}, 4'hF));
+      end
+      wait_drained();
+      cycles(200);
+      report.note($sformatf("%0d write beats sent before the encoder stalled", l2.writes_total - writes_before));
+
+      report.phase = "miss to W behind its own eviction";
+      stim.push_lane(make_lane(1, slice_tile(1, base + 40), 3, rng.color4() & {4{32'h1F1F_1F1F}}, 4'hF));
+      stim.push_lane(make_lane(1, slice_tile(1, base), 5, rng.color4() & {4{32'h1F1F_1F1F}}, 4'hF));
+      stim.push_pending();
+      wait_drained();
+      cycles(300);
+      if (w_read >= 0)
+        report.fail($sformatf("W read from the L2 slice in cycle %0d while its eviction waits", w_read));
+      release_cycle = vif.cycle;
+      l2.hold_writes = 1'b0;
+      wait_idle();
+      watching = 1'b0;
+      report.note($sformatf("write credits released in cycle %0d, W's write-back ended in cycle %0d and its read was sent in cycle %0d",
+                            release_cycle, w_written, w_read));
+      if (w_written < release_cycle)
+        report.fail("W's write-back did not wait for the withheld write credits, so the case was not reached");
+      if (w_read < 0 || w_read <= w_written)
+        report.fail("W was not read back after its write-back ended");
+    endtask
+
+    // EVERY LINE DIRTY, NEW TILES AT FULL RATE
+    // Each miss needs its dirty victim written back before its fill. Quads to new tiles arrive at the
+    // full rate, also several to one tile so that the miss queue fills up, and with write credits
+    // withheld for a while. The phase fails if no quad is taken for 3,000 cycles while some wait.
+    task dirty_storm(int base);
+      bit      storm_done;
+      longint  last_taken_cycle;
+      longint  last_taken;
+      report.phase = "dirty storm setup";
+      wait_idle();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_additive(0), 32'h0);
+      settle_states();
+      l2.latency = 24;
+
+      report.phase = "dirty storm warm";
+      for (int index = base; index < base + 32; index++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, index), KIND_RAW);
+          stim.push_lane(make_lane(0, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+        end
+      wait_idle();
+
+      storm_done = 1'b0;
+      fork
+        begin
+          last_taken = stim.taken_quads;
+          last_taken_cycle = vif.cycle;
+          while (!storm_done) begin
+            @(negedge vif.clk);
+            if (stim.taken_quads != last_taken || stim.idle()) begin
+              last_taken = stim.taken_quads;
+              last_taken_cycle = vif.cycle;
+            end else if (vif.cycle - last_taken_cycle > 3000) begin
+              report.fail($sformatf("no progress: no quad taken for 3000 cycles, %0d beats waiting, quad_ready %b",
+                                    stim.queue.size(), vif.quad_ready));
+              last_taken_cycle = vif.cycle;
+            end
+          end
+        end
+      join_none
+
+      report.phase = "new tiles, one quad each";
+      for (int index = base + 32; index < base + 80; index++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, index), KIND_RAW);
+          stim.push_lane(make_lane(1, slice_tile(s, index), rng.below(16), rng.color4() & {4{32'h1F1F_1F1F}}, 4'hF));
+        end
+      wait_drained();
+
+      report.phase = "new tiles, four quads each, writes held";
+      l2.hold_writes = 1'b1;
+      for (int index = base + 80; index < base + 104; index++)
+        for (int k = 0; k < 4; k++)
+          for (int s = 0; s < 4; s++) begin
+            sb.prepare(0, slice_tile(s, index), KIND_RAW);
+            stim.push_lane(make_lane(1, slice_tile(s, index), rng.below(16), rng.color4() & {4{32'h1F1F_1F1F}},
+                                     4'hF));
+          end
+      stim.push_pending();
+      cycles(600);
+      l2.hold_writes = 1'b0;
+      wait_drained();
+      storm_done = 1'b1;
+      wait_idle();
+    endtask
+
+    // EVICTION RATE
+    // Flushing 128 dirty raw lines gives evictions back to back from every slice, and misses of raw
+    // tiles with dirty victims load both directions. Both are measured over the steady middle of their
+    // window, from the 16th tile written back to the 16th before the last.
+    longint tile_write_cycles [$];
+    bit     rate_watch = 1'b0;
+
+    task watch_tile_writes();
+      tile_write_cycles.delete();
+      rate_watch = 1'b1;
+      fork
+        begin
+          while (rate_watch) begin
+            @(negedge vif.clk);
+            if (vif.l2_wr_valid === 1'b1 && vif.l2_wr_last === 1'b1 && sb.block_owner.exists(vif.l2_wr_addr[31:8]))
+              tile_write_cycles.push_back(vif.cycle);
+          end
+        end
+      join_none
+    endtask
+
+    function real steady_tile_cycles();
+      int first;
+      int last;
+      first = 16;
+      last = tile_write_cycles.size() - 17;
+      if (last <= first)
+        return 0.0;
+      return real'(tile_write_cycles[last] - tile_write_cycles[first]) / real'(last - first);
+    endfunction
+
+    task evict_rate(int base);
+      real flush_cycles_per_tile;
+      real miss_cycles_per_tile;
+      real evict_bytes;
+      real miss_bytes;
+      report.phase = "eviction rate setup";
+      wait_idle();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_over(0), 32'h0);
+      settle_states();
+      l2.latency = 24;
+
+      report.phase = "eviction rate warm";
+      for (int index = base; index < base + 32; index++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, index), KIND_RAW);
+          stim.push_lane(make_lane(0, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+        end
+      wait_idle();
+
+      report.phase = "flush of 128 dirty raw lines";
+      watch_tile_writes();
+      flush();
+      rate_watch = 1'b0;
+      flush_cycles_per_tile = steady_tile_cycles();
+      evict_bytes = 256.0 / flush_cycles_per_tile;
+      report.note($sformatf("%0d tiles written back, %0.2f cycles each in the steady part", tile_write_cycles.size(),
+                            flush_cycles_per_tile));
+      if (tile_write_cycles.size() != 128)
+        report.fail($sformatf("flush wrote back %0d tiles, expected 128", tile_write_cycles.size()));
+      if (evict_bytes < 30.4)
+        report.fail($sformatf("evictions alone reach %0.2f bytes per clock, half of 60.8 is 30.4", evict_bytes));
+
+      report.phase = "misses with dirty victims";
+      for (int s = 0; s < 4; s++)
+        for (int index = base; index < base + 32; index++)
+          stim.push_lane(make_lane(1, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+      wait_idle();
+      for (int index = base + 32; index < base + 80; index++)
+        for (int s = 0; s < 4; s++)
+          sb.prepare(0, slice_tile(s, index), KIND_RAW);
+      watch_tile_writes();
+      for (int index = base + 32; index < base + 80; index++)
+        for (int s = 0; s < 4; s++)
+          stim.push_lane(make_lane(1, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+      wait_idle();
+      rate_watch = 1'b0;
+      miss_cycles_per_tile = steady_tile_cycles();
+      miss_bytes = 2.0 * 256.0 / miss_cycles_per_tile;
+      report.note($sformatf("%0d tiles written back, %0.2f cycles each in the steady part", tile_write_cycles.size(),
+                            miss_cycles_per_tile));
+      if (tile_write_cycles.size() != 192)
+        report.fail($sformatf("%0d tiles written back for 192 dirty misses", tile_write_cycles.size()));
+      if (miss_bytes < 60.8)
+        report.fail($sformatf("fills and evictions together reach %0.2f bytes per clock, below 60.8", miss_bytes));
+      $display("FIGURE evict_bytes_per_clock %0.2f", evict_bytes);
+      $display("FIGURE miss_bytes_per_clock %0.2f", miss_bytes);
+    endtask
+
+    // CREDITS HELD BY THE BLOCK
+    // The port shows only the L2 slice's count of the credits it granted. The L2 slice withholds
+    // further credits while more misses, and then more write-backs, wait than the credits cover, so
+    // the block must spend every credit that the L2 slice counts as granted and unspent.
+    int credit_probe_index = 300;
+
+    task wait_port_quiet(bit writes);
+      longint start;
+      int quiet;
+      start = vif.cycle;
+      quiet = 0;
+      while (quiet < 200 && vif.cycle - start < 20000) begin
+        @(negedge vif.clk);
+        if ((writes ? vif.l2_wr_valid : vif.l2_rd_valid) === 1'b1 || l2.outstanding != 0)
+          quiet = 0;
+        else
+          quiet++;
+      end
+    endtask
+
+    task spend_credits(int state);
+      logic [31:0] status;
+      int surface;
+      longint sent_before;
+      surface = regs.surface_of(state);
+      wait_idle();
+
+      l2.hold_reads = 1'b1;
+      sent_before = l2.reads_total;
+      for (int index = credit_probe_index; index < credit_probe_index + 16; index++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(surface, slice_tile(s, index), KIND_RAW);
+          stim.push_lane(make_lane(state, slice_tile(s, index), rng.below(16), rng.color4(), 4'hF));
+        end
+      credit_probe_index += 16;
+      stim.push_pending();
+      wait_port_quiet(1'b0);
+      read_status(status);
+      report.note($sformatf("%0d reads sent with read credits withheld", l2.reads_total - sent_before));
+      if (l2.read_credits_held != 0)
+        report.fail($sformatf("the L2 slice counts %0d read credits granted and unspent while misses wait, so the block lost them",
+                              l2.read_credits_held));
+      if (status[STATUS_BUSY] !== 1'b1)
+        report.fail("no miss left waiting for a read credit, so the read credits were not counted");
+      l2.hold_reads = 1'b0;
+      wait_idle();
+
+      l2.hold_writes = 1'b1;
+      sent_before = l2.writes_total;
+      axi_write(ADDR_CONTROL, 32'h1);
+      wait_port_quiet(1'b1);
+      read_status(status);
+      report.note($sformatf("%0d write beats sent with write credits withheld", l2.writes_total - sent_before));
+      if (l2.write_credits_held != 0)
+        report.fail($sformatf("the L2 slice counts %0d write credits granted and unspent while write-backs wait, so the block lost them",
+                              l2.write_credits_held));
+      if (status[STATUS_FLUSHING] !== 1'b1)
+        report.fail("the flush ended before the write credits ran out, so they were not counted");
+      l2.hold_writes = 1'b0;
+      wait_flush_done();
+    endtask
+
+    // L2 CREDITS JUST AFTER RESET
+    // The L2 slice starts its credits +l2_release cycles after rst_n rises. The block must hold all of
+    // them after the first reset and after a core reset alone at rest.
+    task l2_start();
+      report.phase = "credits after the first reset";
+      spend_credits(0);
+
+      report.phase = "traffic before a core reset at rest";
+      push_random_quads(200, 40, 2);
+      wait_idle();
+      spend_credits(0);
+      finish_checks();
+
+      report.phase = "core reset at rest";
+      @(posedge vif.clk);
+      #(period_ns * 0.3);
+      vif.rst_n = 1'b0;
+      cycles(12);
+      sb.core_reset_snapshot();
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.rst_n = 1'b1;
+      cycles(40);
+      report.phase = "credits after a core reset at rest";
+      spend_credits(0);
+      push_random_quads(200, 40, 2);
+      finish_checks();
+    endtask
+
+    // BLEND STATES CHANGED UNDER QUADS IN FLIGHT
+    // State 3 names surface 1. Quads using it are taken together: hits in slices 0, 2 and 3, and
+    // misses in slice 1 whose tile read is held long at the L2 slice. While the misses wait, state 3
+    // is rewritten to name surface 2, or the control domain alone is reset, which restores the
+    // default state on surface 0. Every such quad was taken before the change, so it must use the old
+    // state whole. Each quad has a pixel of its own, so the memory shows which state it used.
+    function void classify_quads(logic [31:0] old_ctrl, logic [31:0] new_ctrl, string change);
+      int unsigned old_key;
+      int unsigned new_key;
+      tile_t       old_tile;
+      tile_t       new_tile;
+      tile_t       old_memory;
+      tile_t       new_memory;
+      int          index;
+      logic [31:0] source;
+      logic [31:0] before_old;
+      logic [31:0] before_new;
+      logic [31:0] after_old;
+      logic [31:0] after_new;
+      string       pixel_used;
+      string       used;
+      int          counts [string];
+      foreach (stim.classified[i]) begin
+        old_key = sb.key_of(int'(old_ctrl[29:28]), stim.classified[i].tile);
+        new_key = sb.key_of(int'(new_ctrl[29:28]), stim.classified[i].tile);
+        old_tile = sb.expected_tile[old_key];
+        new_tile = sb.expected_tile[new_key];
+        old_memory = decode_tile(sb.memory.peek_byte(sb.key_meta_address(old_key)), sb.stored_sectors(old_key));
+        new_memory = decode_tile(sb.memory.peek_byte(sb.key_meta_address(new_key)), sb.stored_sectors(new_key));
+        used = "";
+        for (int p = 0; p < 4; p++) begin
+          index = 8 * (2 * int'(stim.classified[i].pos[3:2]) + p / 2) + 2 * int'(stim.classified[i].pos[1:0]) + p % 2;
+          source = stim.classified[i].color[32*p +: 32];
+          before_old = old_tile[32*index +: 32];
+          before_new = new_tile[32*index +: 32];
+          after_old = old_memory[32*index +: 32];
+          after_new = new_memory[32*index +: 32];
+          if (after_old === blend_pixel(old_ctrl, 32'h0, source, before_old, 1'b1) && after_new === before_new)
+            pixel_used = "old";
+          else if (after_old === before_old && after_new === blend_pixel(new_ctrl, 32'h0, source, before_new, 1'b1))
+            pixel_used = "new";
+          else if (after_old === blend_pixel(new_ctrl, 32'h0, source, before_old, 1'b1) && after_new === before_new)
+            pixel_used = "the old surface with the new factors";
+          else
+            pixel_used = "none of them";
+          if (used == "")
+            used = pixel_used;
+          else if (used != pixel_used)
+            used = "different states on its pixels";
+          // the final check starts from what the memory holds, which is judged here
+          old_tile[32*index +: 32] = after_old;
+          new_tile[32*index +: 32] = after_new;
+        end
+        sb.expected_tile[old_key] = old_tile;
+        sb.expected_tile[new_key] = new_tile;
+        sb.touched[old_key] = 1'b1;
+        sb.touched[new_key] = 1'b1;
+        counts[used] = counts.exists(used) ? counts[used] + 1 : 1;
+        if (used != "old")
+          report.fail($sformatf("%s: the quad to tile %h position %0d in slice %0d was taken before the change and used %s, not the old state",
+                                change, stim.classified[i].tile, int'(stim.classified[i].pos),
+                                int'(stim.classified[i].tile[1:0]), used));
+      end
+      foreach (counts[used])
+        report.note($sformatf("%s: %0d quads used %s", change, counts[used], used));
+      stim.classified.delete();
+    endfunction
+
+    // Hits on resident tiles of slices 0, 2 and 3 and misses to a slow tile of slice 1, one pixel each
+    task push_classified(int base, int round, int old_surface, int new_surface);
+      logic [23:0] tile;
+      logic [31:0] miss_address;
+      stim.classify = 1'b1;
+      tile = slice_tile(1, base + 20 + round);
+      sb.prepare(old_surface, tile, KIND_RAW);
+      sb.prepare(new_surface, tile, KIND_RAW);
+      miss_address = sb.key_tile_address(sb.key_of(old_surface, tile));
+      l2.slow_reads[miss_address] = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        stim.push_lane(make_lane(3, slice_tile(0, base + round), 4 * k, rng.color4() & {4{32'h3F3F_3F3F}}, 4'hF));
+        stim.push_lane(make_lane(3, tile, 4 * k + 1, rng.color4() & {4{32'h3F3F_3F3F}}, 4'hF));
+        stim.push_lane(make_lane(3, slice_tile(2, base + round), 4 * k, rng.color4() & {4{32'h3F3F_3F3F}}, 4'hF));
+        stim.push_lane(make_lane(3, slice_tile(3, base + round), 4 * k, rng.color4() & {4{32'h3F3F_3F3F}}, 4'hF));
+      end
+      wait_drained();
+      stim.classify = 1'b0;
+      cycles(40);
+    endtask
+
+    task state_change(int base);
+      logic [31:0] old_ctrl;
+      logic [31:0] new_ctrl;
+      report.phase = "state change setup";
+      wait_idle();
+      l2.latency = 8;
+      l2.slow_extra = 400;
+      write_state(0, state_replace(1), 32'h0);
+      write_state(1, state_replace(2), 32'h0);
+      write_state(2, state_replace(0), 32'h0);
+      settle_states();
+
+      // resident tiles on all three surfaces for the hits
+      report.phase = "state change warm";
+      for (int round = 0; round < 2; round++)
+        for (int s = 0; s < 4; s++)
+          for (int state = 0; state < 3; state++) begin
+            sb.prepare(regs.surface_of(state), slice_tile(s, base + round), KIND_RAW);
+            stim.push_lane(make_lane(state, slice_tile(s, base + round), 15, rng.color4(), 4'hF));
+          end
+      wait_idle();
+
+      report.phase = "state rewritten";
+      old_ctrl = state_replace(1);
+      new_ctrl = state_additive(2);
+      write_state(3, old_ctrl, 32'h0);
+      settle_states();
+      push_classified(base, 0, 1, 2);
+      write_state(3, new_ctrl, 32'h0);
+      // quads after the write response use the new state, and are checked as usual
+      for (int s = 0; s < 4; s++)
+        stim.push_lane(make_lane(3, slice_tile(s, base + 1), 2, rng.color4() & {4{32'h3F3F_3F3F}}, 4'hF));
+      wait_idle();
+      flush();
+      classify_quads(old_ctrl, new_ctrl, "rewrite");
+
+      report.phase = "control reset";
+      old_ctrl = state_additive(1);
+      write_state(3, old_ctrl, 32'h0);
+      settle_states();
+      push_classified(base, 1, 1, 0);
+      @(posedge vif.clk);
+      #(period_ns * 0.3);
+      vif.ctl_rst_n = 1'b0;
+      regs.reset();
+      cycles(16);
+      ctl_sample_point();
+      ctl_drive_point();
+      vif.ctl_rst_n = 1'b1;
+      cycles(40);
+      program_layout();
+      wait_idle();
+      flush();
+      classify_quads(old_ctrl, BLEND_CTRL_RESET, "control reset");
+      l2.slow_reads.delete();
+      l2.slow_extra = 0;
     endtask
 
     task run(string test_name);

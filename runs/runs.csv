@@ -14,3 +14,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 007_slice_placed,rop_slice,4_place_detail,55.6,0,-6.7,,not routed,7917,0.54 of core,working tree on e21d401; setup repair after slew repair
 007_slice_placed,rop_slice,4_place_detail,54.9,0,-5.7,,not routed,,,comparison on the previous RTL: placement seed 2
 007_slice_placed,rop_slice,4_place_detail,46.2,0,-6.4,,not routed,,,comparison on the previous RTL: placement seed 3
+008_slice_routed,rop_slice,6_final,30.7,0,14.2,0,0,8397,0.57 of core,881ceab; flow extraction; hold at the fast corner
+008_slice_routed,rop_slice,6_final,45.5,0,11.6,0,0,8319,0.56 of core,4e1e791; port buffers
+009_top_codec_column_overflow,rop_top,6_route,,,,153%,not routed,,,working tree on 26e1d45; chains by clock gate; GRT-0116
+010_top_fence_buffers,rop_top,6_route,,,,147%,not routed,,,codec column 80 um; buffers outside the fence
+011_top_routed,rop_top,6_route,33.1,0,-0.35,0,2,77424,0.71 of core,fence off before the tree; flow extraction

@@ -98,6 +98,8 @@ module rop_fill_bus (
   // MISS AND CREDIT LANES
   // Slice s's lane has 4 - s stages: its own edge register first, then one at
   // each edge further east. Its credits come back through as many.
+  localparam [123:0] INVERTED = {{31{1'b1}}, 31'd0, {31{1'b1}}, 31'd0};
+
   wire [3:0] lane_busy;
 
   generate
@@ -107,6 +109,7 @@ module rop_fill_bus (
       reg  [DEPTH*31-1:0] request_word;
       reg  [DEPTH-1:0]    credit;
       wire [30:0]         port_word;
+      wire [DEPTH*31-1:0] request_true = request_word ^ INVERTED[DEPTH*31-1:0];
 
       assign port_word = {miss_line[5*s +: 5], miss_tile[24*s +: 24], miss_surface[2*s +: 2]};
 
@@ -135,15 +138,17 @@ module rop_fill_bus (
           end
         end
 
+        // Odd stages hold the word inverted, so that every stage loads
+        // straight from the inverted output of the one before it.
         always @(posedge clk) begin
-          request_word <= {request_word[(DEPTH-1)*31-1:0], port_word};
+          request_word <= {request_true[(DEPTH-1)*31-1:0], port_word} ^ INVERTED[DEPTH*31-1:0];
         end
       end
 
       assign req_valid[s] = request_valid[DEPTH-1];
-      assign req_line[5*s +: 5] = request_word[DEPTH*31-1 -: 5];
-      assign req_tile[24*s +: 24] = request_word[DEPTH*31-6 -: 24];
-      assign req_surface[2*s +: 2] = request_word[DEPTH*31-30 -: 2];
+      assign req_line[5*s +: 5] = request_true[DEPTH*31-1 -: 5];
+      assign req_tile[24*s +: 24] = request_true[DEPTH*31-6 -: 24];
+      assign req_surface[2*s +: 2] = request_true[DEPTH*31-30 -: 2];
       assign miss_credit[s] = credit[DEPTH-1];
       assign lane_busy[s] = |request_valid;
     end

@@ -37,16 +37,16 @@ module rop_slice_port (
 
   // slice ports
   output reg          slice_quad_valid,
-  output reg  [127:0] slice_quad_color,
-  output reg  [3:0]   slice_quad_coverage,
-  output reg  [23:0]  slice_quad_tile,
-  output reg  [3:0]   slice_quad_pos,
-  output reg  [2:0]   slice_quad_state,
+  output wire [127:0] slice_quad_color,
+  output wire [3:0]   slice_quad_coverage,
+  output wire [23:0]  slice_quad_tile,
+  output wire [3:0]   slice_quad_pos,
+  output wire [2:0]   slice_quad_state,
   input  wire         slice_quad_ready,
   output reg          slice_bs_valid,
-  output reg  [2:0]   slice_bs_index,
-  output reg  [31:0]  slice_bs_ctrl,
-  output reg  [31:0]  slice_bs_const,
+  output wire [2:0]   slice_bs_index,
+  output wire [31:0]  slice_bs_ctrl,
+  output wire [31:0]  slice_bs_const,
   output reg          slice_flush_request,
   input  wire         slice_flush_done,
   input  wire         slice_busy,
@@ -85,17 +85,37 @@ module rop_slice_port (
 
   // DATA
   // The registers before these hold their data between transfers, so these
-  // load every cycle and need no enable.
+  // load every cycle and need no enable. They hold the data inverted, so that
+  // each loads straight from the inverted output of the register before it
+  // and drives the slice from its own inverted output, with no inverters.
+  reg [127:0] quad_color_n;
+  reg [3:0]   quad_coverage_n;
+  reg [23:0]  quad_tile_n;
+  reg [3:0]   quad_pos_n;
+  reg [2:0]   quad_state_n;
+  reg [2:0]   bs_index_n;
+  reg [31:0]  bs_ctrl_n;
+  reg [31:0]  bs_const_n;
+
   always @(posedge clk) begin
-    slice_quad_color    <= quad_color;
-    slice_quad_coverage <= quad_coverage;
-    slice_quad_tile     <= quad_tile;
-    slice_quad_pos      <= quad_pos;
-    slice_quad_state    <= quad_state;
-    slice_bs_index      <= bs_index;
-    slice_bs_ctrl       <= bs_ctrl;
-    slice_bs_const      <= bs_const;
+    quad_color_n    <= ~quad_color;
+    quad_coverage_n <= ~quad_coverage;
+    quad_tile_n     <= ~quad_tile;
+    quad_pos_n      <= ~quad_pos;
+    quad_state_n    <= ~quad_state;
+    bs_index_n      <= ~bs_index;
+    bs_ctrl_n       <= ~bs_ctrl;
+    bs_const_n      <= ~bs_const;
   end
+
+  assign slice_quad_color    = ~quad_color_n;
+  assign slice_quad_coverage = ~quad_coverage_n;
+  assign slice_quad_tile     = ~quad_tile_n;
+  assign slice_quad_pos      = ~quad_pos_n;
+  assign slice_quad_state    = ~quad_state_n;
+  assign slice_bs_index      = ~bs_index_n;
+  assign slice_bs_ctrl       = ~bs_ctrl_n;
+  assign slice_bs_const      = ~bs_const_n;
 
   // EVICTION CHAIN STAGE
   // The slice's own row wins. The encoder spaces its grants so that a row

@@ -31,17 +31,23 @@ if {![info exists ::sdc_view] || !$::sdc_view} {
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
-  # scan_en changes only between shift and capture, on the tester's 10 ns
-  # cycle, so layout bounds its tree by that cycle and keeps the usual hold check
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set_max_delay 10000 -from [get_ports scan_en]
-}
 
 # Every port is registered on both sides, and the top's register sits within
 # about 20 um of the slice edge, so 300 ps of the cycle is left outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# Layout leaves the scan controls free. They count from the registers'
+# mean clock arrival like every port, or hold repair would pad each
+# enable by the whole tree's latency (a 71-buffer chain on scan_en at the
+# top). scan_en changes only between shift and capture, on the tester's
+# 10 ns cycle, so layout bounds its tree by that cycle and keeps the usual
+# hold check.
+if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # reset and scan
 set inputs [get_ports {rst_n scan_in}]

@@ -36,16 +36,21 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
-  # Left free, the scan controls get the whole cycle, so that layout builds their trees without racing them
-  set_input_delay 0 -clock clk [get_ports {scan_en scan_mode}]
-  # scan_en changes only between shift and capture, on the tester's 10 ns
-  # cycle, so layout bounds its tree by that cycle and keeps the usual hold check
-  set_max_delay 10000 -from [get_ports scan_en]
-}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set control_outside [at_mean_arrival ctl_clk]
+
+# Layout leaves the scan controls free. They count from the registers'
+# mean clock arrival like every port, or hold repair would pad each
+# enable by the whole tree's latency (a 71-buffer chain on scan_en at the
+# top). scan_en changes only between shift and capture, on the tester's
+# 10 ns cycle, so layout bounds its tree by that cycle and keeps the usual
+# hold check.
+if {[info exists ::sdc_scan_free] && $::sdc_scan_free} {
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # scan and ctl_phase on the west edge
 set inputs [get_ports scan_in]

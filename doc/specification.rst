@@ -603,25 +603,25 @@ level                          planned  cells            macros
                                         (registers)
 =============================  =======  ===============  ===================================================
 ``rop_slice``, four instances  27,000   29,994 (7,993)   8 x ``fakeregfile_128x64`` (1R1W), tile cache banks
-``rop_top``, own logic         18,000   54,536 (16,854)  2 x ``fakeram_256x64`` (1RW), metadata ways;
+``rop_top``, own logic         18,000   52,723 (16,852)  2 x ``fakeram_256x64`` (1RW), metadata ways;
                                                          2 x ``fakeregfile_64x64`` (1R1W), encoder buffer
-block                          126,000  174,512
+block                          126,000  172,699
 =============================  =======  ===============  ===================================================
 
 Both are the flow's synthesis (``make synth-rop_slice`` and
-``make synth-rop_top``) with RVT and LVT cells at 1,000 ps, -60 and -121 ps
+``make synth-rop_top``) with RVT and LVT cells at 1,000 ps, -60 and -84 ps
 before repair. The top's count includes the eight macro and slice instances
 and 648 clock gates, most of them inferred by synthesis. SLVT is barred at
 both levels for now (28% is allowed). The slice is 86.0% RVT and 14.0% LVT,
-and the top 88.8% and 11.2%, 13% LVT after its setup repair (run 006).
+and the top 87.5% and 12.5%.
 
 The slice is 11% over its plan. One blend channel takes about 730 cells, so
 the 16 channels of four lanes take about 11,600. The top is three times its
-plan. The sign-off size check
-(``signoff run signoff/rop_top.toml --only size``) counts 54,528 cells, or
-54,382 without buffers and ties, against at most 54,000, 1.5 times the 36,000
-of the top's locked limits. That is 0.7% over, and the check is on the
-pending list with its cause. By the units' own syntheses, which sum to about
+plan. The sign-off size check holds it to 1.5 times the 36,000 of the top's
+locked limits, 54,000 cells without buffers and ties. It counted 54,342 after
+the blend-state drain, 0.6% over. The data registers toward each slice and
+the odd stages of the miss-request lanes now hold their data inverted (the
+next paragraph says why), which took the count to 52,550. By the units' own syntheses, which sum to about
 58,000 cells, some 3,700 more than the whole top, the cells go as follows:
 
 =======================================  ===========  =========
@@ -640,8 +640,9 @@ The codec alone is about 27,000 cells, because it unpacks and packs 32
 variable-width fields of a row every cycle and holds 3,072 buffer register
 bits. ASAP7's scan flops have only a QN output, so a register kept at its own
 polarity costs an inverter. The codec stores its buffer stages, write-queue
-head and decoder output row inverted, which saves about 3,600 cells, but most
-of the top's 16,854 registers still carry one.
+head and decoder output row inverted, which saves about 3,600 cells, and the
+slice-port data and miss-lane stages do the same (1,792 cells); the other
+registers still carry one (about 9,000 inverters in the top).
 
 ``BLEND_LANES``, the pixels a slice blends per clock, is 4. The plan allowed 2
 or 3 if the slice came out far from 27,000 cells. 4 lanes took 29,456 cells
@@ -705,22 +706,30 @@ margin                 1.08         margin                 1.08
 west channel           9.72         south strip            18.36
 four slices            4 x 101.088  slices                 151.2
 four channels          4 x 9.936    north strip            35.64
-codec column           62.42        margin                 1.08
+codec column           80.0         margin                 1.08
 margin                 1.08
-die width              518.4        die height             207.36
+die width              536.544      die height             207.36
 =====================  ===========  =====================  ======
 
 The strips were planned at 18 and 34 um. With the slice and the margins that
 is 205.36 um, which the 2.16 um step rounds up to 207.36 um. Across, the parts
 with a 45 um codec column sum to 501.2 um, 2.42:1. The width short of 2.5:1
-goes to the codec column, and the die is 518.4 x 207.36 um (2.50:1).
+went to the codec column, and the die was 518.4 x 207.36 um (2.50:1) through
+placement. After the clock tree and hold repair the column also holds about
+2,000 clock buffers and most of the top's hold buffers, and its west side
+overflowed in global route (runs 009 and 010), so the column is 80 um wide
+and the die 536.544 x 207.36 um (2.59:1, within the plan's 2.5 +- 0.1).
 
 In the codec column the two metadata ways stand stacked on the east edge
 (``R0``), pins facing west into the codec logic, and the encoder banks on the
 column's west side (``MY``), pins facing east. Both stacks are centred on the
-slice band. The codec and memory side, all but the fill bus lanes, are placed
-in a fence over the full height of the column, each logic cell with the
-register it feeds (runs 004 to 006). They fill 63% of its rows at the
+slice band, each stack with a 0.54 um gap between its two memories
+(abutting encoder banks broke M4 spacing, run 011). The codec and memory
+side, all but the fill bus lanes, are placed in a fence over the full height
+of the column, each logic cell with the register it feeds (runs 004 to 006).
+The fence is removed before the clock tree, with every cell left where it
+stands, so that clock, hold and repair buffers can stand beside their
+registers in the column (run 010). They fill 63% of its rows at the
 floorplan and 67% after placement. The top's own cells use 30.5% of the rows
 outside the slices and halos, against a plan of 25 to 40%.
 
@@ -738,6 +747,40 @@ west   ``ctl_`` (with ``ctl_phase`` and ``ctl_rst_n``), ``rst_n``; ``scan_in`` a
 
    The top after detailed placement (run 006): slices 0 to 3 from west to
    east, the codec column with its fence at the east end.
+
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees from LVT buffers (BUFx4 to BUFx12f, a BUFx12f
+at the root), on M4 to M6 in the slice and M4 to M7 at the top, with clock
+wires estimated on M5. The tree is bounded to 20 ps of its own skew and aims
+at 50 ps of slew at the register clock pins at the slow corner, so that the
+typical corner stays under sign-off's 60 ps.
+
+* Slice: one tree from the ``clk`` pin on the south edge, leaf clusters of
+  at most 24 registers within 40 um. The 74 clock gates are taken in as
+  branches and balanced with the free registers. The latency of the
+  registers is about 250 to 260 ps at the slow corner; the tree's own skew is
+  10 ps (52.8 ps over all derated ways), and the slice's timing views carry
+  that latency as the clock pin's insertion delay.
+* Top: one tree from ``clk`` at the middle of the south edge to the top's
+  16,852 registers, the 648 clock gates, the ``ctl_clk`` gate and divider,
+  the four memories and the four slices' ``clk`` pins. The builder counts
+  each slice's insertion delay from its view, so a slice pin is reached
+  about 230 ps before the top's registers and the slice's registers then
+  stand level with the top's (latency 239 ps at the slice pins, up to 487 ps
+  at the top's registers). Leaf clusters are smaller than in the slice (16
+  registers within 20 um), since the top's registers spread over strips and
+  a column some 500 um apart; with 40 um clusters the clock pins reached
+  73 to 81 ps of slew.
+* ``ctl_clk`` is the same tree behind its gate, so the two clocks stay
+  synchronous; the divider's register and the gate stand on a ``clk`` leaf.
+* Port registers: every slice port is registered on both sides within about
+  20 um of the edge, and the top's port registers sit in the strips nearest
+  their pins; the skew at them is what the sign-off clocks check reports.
+* Scan chains are stitched gate by gate (see Scan), which keeps most links
+  under one clock gate and cut the top's hold buffers from 9,446 to about
+  3,000 after the tree.
 
 Strips and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -837,15 +880,21 @@ Scan
 
 Scan is full. Scan flops are swapped in after the floorplan and stitched by
 location after the first global placement. Each of the eight chains of a
-level takes one horizontal band with an equal share of the flops, walked in a
-serpentine from the flop nearest its head to the flop nearest its port, the
-bands ordered by the height of their ports. Chain ``i`` runs from
+level takes one horizontal band with an equal share of the flops, the bands
+ordered by the height of their ports. A band is walked clock gate by clock
+gate: the flops that share a clock net form a group, the groups are taken in
+a serpentine over their centres from the flop nearest the chain's head to the
+flop nearest its port, and each group in a serpentine of its own. Neighbours
+under different gates see the skew between gated branches, and at the fast
+corner nearly every such link needed a hold buffer. Chain ``i`` runs from
 ``scan_in[i]`` through slices 0, 1, 2 and 3 in order and then the top's own
 flops, and leaves through a BUFx4 on ``scan_out[i]``. The chains exist in the
 layout only: the slice's RTL ties ``scan_out`` to 0, and the top's RTL passes
 each chain through the slices. By the global placement logs a chain holds
-1,013 or 1,014 flops in each slice and 2,143 at the top, about 6,200 in all,
-62 us a load at 100 MHz.
+1,013 or 1,014 flops in each slice and 2,142 at the top, about 6,200 in all,
+62 us a load at 100 MHz. The netlist scan check (``make scan-shift-LEVEL``)
+shifts a pattern through every chain of the final netlists and checks each
+length against the stitch.
 
 Spare cells
 ~~~~~~~~~~~

@@ -469,22 +469,37 @@ module rop_slice #(
   assign busy = busy_q;
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // Every quad taken is in S0 to S6 or in the miss queue until it is
   // written, and a quad that reads in S2 is written four cycles later, seven
   // after it was on the port.
   wire [4:0] quads_held = {4'd0, stage_valid[0]} + {4'd0, stage_valid[1]} + {4'd0, stage_valid[2]} + {4'd0, s3_valid} + {4'd0, s4_valid} + {4'd0, s5_valid} + {4'd0, write_valid} + queue_occupancy;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !$past(reset) |-> quads_held == $past(quads_held) + {4'd0, $past(quad_valid)} - {4'd0, $past(write_valid)});
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(s2_read, 4) && !$past(reset, 4) && !$past(reset, 1) |-> write_valid);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_valid |-> $past(s2_read, 4));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) !$past(reset) |-> quads_held == $past(quads_held) + {4'd0, $past(quad_valid)} - {4'd0, $past(write_valid)});
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) $past(s2_read, 4) && !$past(reset, 4) && !$past(reset, 1) |-> write_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) write_valid |-> $past(s2_read, 4));
 
   // A fill row on the port is written at the end of the next cycle.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(fill_valid) && !$past(reset) |-> fill_write);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) fill_write |-> $past(fill_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) $past(fill_valid) && !$past(reset) |-> fill_write);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) fill_write |-> $past(fill_valid));
 
   // No quad reads a pixel that either of the two quads ahead of it writes,
   // since neither can be forwarded in time.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) s2_read && s3_valid |-> !((s3_line == s2_line) && (s3_pos == s2_pos)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) s2_read && s4_valid |-> !((s4_line == s2_line) && (s4_pos == s2_pos)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) s2_read && s3_valid |-> !((s3_line == s2_line) && (s3_pos == s2_pos)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) s2_read && s4_valid |-> !((s4_line == s2_line) && (s4_pos == s2_pos)));
 
 endmodule

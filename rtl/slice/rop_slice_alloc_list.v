@@ -89,7 +89,22 @@ module rop_slice_alloc_list (
   assign not_empty         = |valid_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> !valid_q[tail_q]);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) pop |-> head_valid && !head_writeback);
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) push |-> !valid_q[tail_q]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) pop |-> head_valid && !head_writeback);
 
 endmodule

@@ -105,9 +105,24 @@ module rop_slice_banks (
   assign evict_pending = evict_read_q;
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // A fill row never meets a quad or replay write, and an eviction read
   // never meets a quad read.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fill_write && quad_write));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(evict_read && read_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) !(fill_write && quad_write));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) !(evict_read && read_valid));
 
 endmodule

@@ -62,8 +62,23 @@ module rop_slice_fill (
   assign complete    = valid_q & (row_q == 3'd7);
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // Rows of one line come in eight consecutive cycles under a raised hold.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) valid_q && (row_q != 3'd7) |-> fill_valid && (fill_line == line_q));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) valid_q |-> hold_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) valid_q && (row_q != 3'd7) |-> fill_valid && (fill_line == line_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) valid_q |-> hold_q);
 
 endmodule

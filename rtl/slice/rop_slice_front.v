@@ -226,10 +226,25 @@ module rop_slice_front (
   assign s1_pos      = s1_pos_q;
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // A replay never meets a port quad, and every quad in S2 either reads or
   // is queued.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(quad_valid && replay_issue));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) s2_valid_q |-> (s2_read_q ^ s2_enqueue_q));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !s2_valid_q |-> !(s2_read_q || s2_enqueue_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) !(quad_valid && replay_issue));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) s2_valid_q |-> (s2_read_q ^ s2_enqueue_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) !s2_valid_q |-> !(s2_read_q || s2_enqueue_q));
 
 endmodule

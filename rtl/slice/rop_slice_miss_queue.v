@@ -129,9 +129,24 @@ module rop_slice_miss_queue #(
   assign occupancy        = count_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) enqueue |-> (count_q < 5'd16));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) replay_take |-> replay_available);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(oldest));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) count_q == $countones(valid_q));
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) enqueue |-> (count_q < 5'd16));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) replay_take |-> replay_available);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) $onehot0(oldest));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) count_q == $countones(valid_q));
 
 endmodule

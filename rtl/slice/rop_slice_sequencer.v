@@ -309,10 +309,25 @@ module rop_slice_sequencer #(
   assign idle          = (state_q == IDLE) & ~flushing_q;
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // Evictions and replays start only with their part of the pipeline empty.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state_q == EVICT_REQUEST) |-> !front_active);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (state_q == EVICT_REQUEST) && !job_from_head_q |-> !pipeline_active);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) evict_grant |-> (state_q == EVICT_REQUEST));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue |-> !new_quads[0] && !new_quads[1] && !new_quads[2]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) (state_q == EVICT_REQUEST) |-> !front_active);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) (state_q == EVICT_REQUEST) && !job_from_head_q |-> !pipeline_active);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) evict_grant |-> (state_q == EVICT_REQUEST));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) issue |-> !new_quads[0] && !new_quads[1] && !new_quads[2]);
 
 endmodule

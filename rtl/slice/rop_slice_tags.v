@@ -188,8 +188,23 @@ module rop_slice_tags (
   assign pending_lines   = pending_q;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) allocate |-> |victim_onehot_q);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(hit_vector) && !(same_as_victim && (|hit_vector)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) allocate |-> !busy_lines[victim_line]);
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset register and the pipeline ahead of it cannot give alone. Only
+  // assertions read the counter, so synthesis removes it, and its initial
+  // value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (reset)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) allocate |-> |victim_onehot_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) $onehot0(hit_vector) && !(same_as_victim && (|hit_vector)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) allocate |-> !busy_lines[victim_line]);
 
 endmodule

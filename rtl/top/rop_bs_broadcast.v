@@ -66,6 +66,20 @@ module rop_bs_broadcast (
   end
 
   // ASSERTIONS
-  sent_with_no_quad_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bs_valid |-> !quads_busy);
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
+  sent_with_no_quad_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) bs_valid |-> !quads_busy);
 
 endmodule

@@ -258,13 +258,27 @@ module rop_ctl_regs (
   end
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge ctl_clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // Outputs of the slave side of the handshake rules
-  b_held: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1) ctl_bvalid && !ctl_bready |=> ctl_bvalid);
-  r_held: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1) ctl_rvalid && !ctl_rready |=> ctl_rvalid && $stable(ctl_rdata));
-  aw_one_at_a_time: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1) ctl_awready |-> !ctl_bvalid && !aw_taken);
-  w_one_at_a_time: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1) ctl_wready |-> !ctl_bvalid && !w_taken);
-  ar_one_at_a_time: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1) ctl_arready |-> !ctl_rvalid && !read_pending);
-  no_write_in_core_reset: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1) ctl_awready || ctl_wready |-> $past(core_run));
-  write_while_running: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1) do_write |-> core_run);
+  b_held: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) ctl_bvalid && !ctl_bready |=> ctl_bvalid);
+  r_held: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) ctl_rvalid && !ctl_rready |=> ctl_rvalid && $stable(ctl_rdata));
+  aw_one_at_a_time: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) ctl_awready |-> !ctl_bvalid && !aw_taken);
+  w_one_at_a_time: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) ctl_wready |-> !ctl_bvalid && !w_taken);
+  ar_one_at_a_time: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) ctl_arready |-> !ctl_rvalid && !read_pending);
+  no_write_in_core_reset: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) ctl_awready || ctl_wready |-> $past(core_run));
+  write_while_running: assert property (@(posedge ctl_clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) do_write |-> core_run);
 
 endmodule

@@ -222,6 +222,20 @@ module rop_decoder (
   assign dec_row_data = ~row_data_n;
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // Row r of a tile is out exactly 2 + r cycles after its first beat.
   reg [3:0] settled;
 
@@ -235,16 +249,16 @@ module rop_decoder (
   genvar r;
   generate
     for (r = 0; r < 8; r = r + 1) begin : g_latency
-      a_row_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_row_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         ($past(start, 2 + r) && (settled > 2 + r)) |-> (dec_row_valid && (dec_row_index == r)));
       if (r > 0) begin : g_spacing
-        a_tile_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        a_tile_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
           ($past(start, r) && (settled > r)) |-> !start);
       end
     end
   endgenerate
 
-  a_count_matches_mode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_count_matches_mode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     start |-> ((dec_in_mode == MODE_RAW) ? (dec_in_count == 4'd8) : ((dec_in_mode == MODE_DELTA) || (dec_in_count == 4'd1))));
 
 endmodule

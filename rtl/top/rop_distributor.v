@@ -218,26 +218,40 @@ module rop_distributor (
   assign busy = (|pending) | (|out_valid);
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_check
       // ready and hold, each through two registers before the output register
-      within_ready_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid[s] |-> $past(slice_ready[s], 2));
-      outside_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid[s] |-> !$past(dist_hold[s], 2));
+      within_ready_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) out_valid[s] |-> $past(slice_ready[s], 2));
+      outside_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) out_valid[s] |-> !$past(dist_hold[s], 2));
       // same-pixel spacing
-      spacing_one: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      spacing_one: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         out_valid[s] && $past(out_valid[s]) |-> out_word[s][KEY-1:0] != $past(out_word[s][KEY-1:0]));
-      spacing_two: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      spacing_two: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         out_valid[s] && $past(out_valid[s], 2) |-> out_word[s][KEY-1:0] != $past(out_word[s][KEY-1:0], 2));
       // every slice's choice names a lane of that slice
-      one_lane_per_slice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(first[s]));
+      one_lane_per_slice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) $onehot0(first[s]));
     end
   endgenerate
 
   // No quad lost or sent twice: the pending count falls by the quads sent
-  none_lost_or_doubled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  none_lost_or_doubled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     $past(rst_n) |-> $countones(pending) == $past($countones(pending)) + $past(take ? $countones(quad_valid) : 0) - $countones(out_valid));
-  load_into_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> !entry_full[load_target]);
-  head_stable_while_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_full[0] && entry_full[1] |=> $stable(head));
-  ready_copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept_ready == quad_ready);
+  load_into_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) take |-> !entry_full[load_target]);
+  head_stable_while_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) entry_full[0] && entry_full[1] |=> $stable(head));
+  ready_copies_agree: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5) accept_ready == quad_ready);
 
 endmodule

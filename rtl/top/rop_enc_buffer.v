@@ -46,6 +46,21 @@ module rop_enc_buffer #(
     .wr_data (write_data[127:64])
   );
 
+  // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // REGISTER HALVES
   // Each slot is a shift register of eight half rows. Pass one shifts rows in
   // at the tail and pass two takes them from the head, and a slot is never
@@ -88,13 +103,13 @@ module rop_enc_buffer #(
       end
       assign slot_full[k] = &unread;
 
-      a_no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         slot_write |-> (unread[write_row] == 1'b0));
-      a_write_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_write_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         slot_write |-> (unread == ((8'd1 << write_row) - 8'd1)));
-      a_read_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_read_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         slot_read |-> (unread == (8'hFF << read_row)));
-      a_not_both: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_not_both: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         !(slot_write && slot_read));
     end
   endgenerate

@@ -307,11 +307,25 @@ module rop_enc_pack #(
   assign push_address = {entry_address[24*beat_entry+23 -: 24], beat_number, 5'd0};
 
   // ASSERTIONS
-  a_one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
+  a_one_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     !(push_tail && push_item));
-  a_no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     push |-> !beat_full);
-  a_tail_before_row_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tail_before_row_1: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     (tail_pending && advance && s3_valid && s3_delta) |-> s3_first);
 
 endmodule

@@ -157,11 +157,25 @@ module rop_enc_tiles #(
   assign enc_busy = |busy;
 
   // ASSERTIONS
-  a_grant_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
+  a_grant_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     grant |-> entry_free);
-  a_arrive_granted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_arrive_granted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     arrive |-> busy[arrive_entry] && !listed[arrive_entry]);
-  a_written_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_written_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     written |-> busy[written_entry] && !done[written_entry]);
 
 endmodule

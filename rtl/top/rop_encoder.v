@@ -229,6 +229,20 @@ module rop_encoder #(
   );
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // Slice s's rows are on the chain for eight cycles from g + 8 - s, and only
   // then. A core reset also resets the slices, so grants before it bring no rows.
   reg [4:0] settled;
@@ -245,7 +259,7 @@ module rop_encoder #(
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_schedule
       for (r = 0; r < 8; r = r + 1) begin : g_row
-        a_rows_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        a_rows_on_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
           ($past(enc_grant[s], 8 - s + r) && (settled > 8 - s + r)) |-> chain_valid);
       end
     end
@@ -259,14 +273,14 @@ module rop_encoder #(
     for (a = 0; a < 4; a = a + 1) begin : g_first
       for (b = 0; b < 4; b = b + 1) begin : g_second
         for (d = 1; d < 8 + b - a; d = d + 1) begin : g_distance
-          a_chain_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+          a_chain_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
             ($past(enc_grant[a], d) && (settled > d)) |-> !enc_grant[b]);
         end
       end
     end
   endgenerate
 
-  a_no_rows_unscheduled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_rows_unscheduled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     chain_valid |->
       $past(enc_grant[0], 8) || $past(enc_grant[0], 9) || $past(enc_grant[0], 10) || $past(enc_grant[0], 11) ||
       $past(enc_grant[0], 12) || $past(enc_grant[0], 13) || $past(enc_grant[0], 14) || $past(enc_grant[0], 15) ||

@@ -569,36 +569,50 @@ module rop_fill_ctl #(
   assign busy = (|q_valid) || lookup_valid || lookups_out != 3'd0 || found_valid || rq_count != 4'd0 || table_count != 5'd0 || vcredit || credit_d1 || credit_d2 || (|hold_source) || (|dist_hold) || miss_events != 4'd0;
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_queue_check
-      queue_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      queue_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         req_valid[s] |-> !(q_valid[2*s] && q_valid[2*s + 1]));
     end
   endgenerate
 
-  known_fill_id: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  known_fill_id: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     beat_valid |-> table_count != 5'd0 && uncredited != table_count && beat_id == head_ptr);
 
-  fill_last_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fill_last_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     beat_valid |-> beat_last == h_last);
 
   wire first_in;
 
   assign first_in = dec_in_valid && dec_in_first;
 
-  decoder_rate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  decoder_rate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     first_in |-> !$past(first_in, 1) && !$past(first_in, 2) && !$past(first_in, 3) && !$past(first_in, 4) && !$past(first_in, 5) && !$past(first_in, 6) && !$past(first_in, 7));
 
-  rows_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rows_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     dec_row_valid && dec_row_index != 3'd0 |-> $past(dec_row_valid) && $past(dec_row_index) == dec_row_index - 3'd1 && $past(dec_row_slice) == dec_row_slice);
 
-  rows_whole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  rows_whole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     $past(dec_row_valid) && $past(dec_row_index) != 3'd7 |-> dec_row_valid && dec_row_index != 3'd0);
 
-  table_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  table_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     table_count <= 5'd16 && uncredited <= table_count);
 
-  one_tile_credited: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_tile_credited: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     arrival |-> tile_waiting);
 
 endmodule

@@ -196,6 +196,20 @@ module rop_l2_port (
   assign busy = l2_rd_valid || l2_wr_valid || in_tile || beat_valid;
 
   // ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // Fill credits sent and not yet answered by a beat
   reg [7:0] fill_credits_out;
 
@@ -208,16 +222,16 @@ module rop_l2_port (
       fill_credits_out <= fill_credits_out - 8'd1;
   end
 
-  credit_bounds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_bounds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     rd_credits <= 5'd16 && wr_credits <= 5'd16);
 
-  read_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     rd_send |-> rd_credits != 5'd0);
 
-  write_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     wr_send |-> wr_credits != 5'd0);
 
-  fill_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fill_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     l2_fill_valid |-> fill_credits_out != 8'd0);
 
 endmodule

@@ -326,6 +326,20 @@ module rop_memory_side #(
   end
 
   // FILL TIMING ASSERTIONS
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
   // A first tile beat on the L2 port in cycle a is in the port register in
   // a + 1, reaches the decoder there, and its row 0 is on slice s's fill port
   // in a + 7 - s and written at the closing edge of a + 8 - s. So the fill
@@ -341,21 +355,21 @@ module rop_memory_side #(
 
       fill_bound: assert property (@(posedge clk) WRITE_CYCLES <= FILL_BOUND);
 
-      fill_row0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      fill_row0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         $past(arrival && dec_in_slice == s, ROW0_DELAY - 1) |-> fill_valid[s] && fill_line[5*s +: 5] == $past(dec_in_line, ROW0_DELAY - 1));
 
       for (r = 1; r < 8; r = r + 1) begin : g_rows
-        fill_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        fill_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
           $past(arrival && dec_in_slice == s, ROW0_DELAY - 1 + r) |-> fill_valid[s]);
       end
 
-      fill_hold_lead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      fill_hold_lead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         $past(arrival && dec_in_slice == s, ROW0_DELAY - 1) |-> $past(fill_hold[s], 7) && $past(fill_hold[s], 6) && $past(fill_hold[s], 5) && $past(fill_hold[s], 4) && $past(fill_hold[s], 3) && $past(fill_hold[s], 2) && $past(fill_hold[s], 1) && fill_hold[s]);
 
-      fill_hold_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      fill_hold_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         fill_valid[s] |-> fill_hold[s]);
 
-      dist_hold_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      dist_hold_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         $past(arrival && dec_in_slice == s, ROW0_DELAY - 1) |-> $past(dist_hold[s], 9) && $past(dist_hold[s], 8) && $past(dist_hold[s], 7) && $past(dist_hold[s], 6) && $past(dist_hold[s], 5) && $past(dist_hold[s], 4) && $past(dist_hold[s], 3) && $past(dist_hold[s], 2));
     end
   endgenerate

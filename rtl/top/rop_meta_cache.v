@@ -550,13 +550,27 @@ module rop_meta_cache (
   assign busy = init_active || a_valid || b_valid || c_valid || fetch_state != FETCH_IDLE || wb_count != 2'd0 || flush_active;
 
   // ASSERTIONS
-  no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks wait for five reset cycles in a row, which the unreset start state
+  // of the reset pipeline cannot give alone. Only assertions read the counter,
+  // so synthesis removes it, and its initial value serves simulation.
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles == 3'd5)
+      reset_cycles <= 3'd5;
+    else if (!rst_n)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_cycles <= 3'd0;
+  end
+
+  no_read_during_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     write_now |-> !a_valid);
 
-  wb_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  wb_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     wb_push |-> (wb_count != 2'd2 || wb_pop));
 
-  beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
     meta_beat_valid |-> fetch_state == FETCH_BEAT);
 
 endmodule

@@ -302,7 +302,7 @@ signoff:
 
 # CI
 CI_STEPS := reference function-rop_slice function-rop_top place-rop_slice equivalence \
-	early-rop_slice early-rop_top floorcheck-rop_slice
+	early-rop_slice early-rop_top floorcheck-rop_slice review
 
 .PHONY: ci
 ci:

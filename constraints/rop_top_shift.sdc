@@ -38,3 +38,10 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# In test mode each synchronizer's output takes its reset pin (rop_reset_sync:
+# rst_out_n = scan_mode ? rst_in_n : stage2_n), so its two stages feed only
+# the leg that scan_mode leaves unselected, and nothing timed here depends on
+# their state. Their asynchronous pins therefore have no removal relation to
+# the tester's edge; recovery stays checked.
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}] -to [get_cells {u_core_reset_sync.stage* u_ctl_reset_sync.stage*}]

@@ -19,6 +19,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Every data port gets a buffer of its own beside its pin, so that the
 # outside sees one known load and drive; the clock port is left to the tree.
 buffer_ports -inputs -outputs
+# The router's port buffering leaves out the asynchronous reset ports, so any
+# input that still meets logic other than one buffer gets its own
+if {![info exists clock_port]} {
+  set clock_port clk
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $name eq $clock_port || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name port_buffer_$name -net_name ${name}_buffered
+  puts "ports: $name buffered"
+}
+# Repair takes the buffers off the asynchronous reset ports again, since their
+# paths are bounded only by a maximum delay; there they are kept as placed.
+if {[info exists async_reset_ports]} {
+  foreach name $async_reset_ports {
+    set loads [[[[ord::get_db_block] findBTerm $name] getNet] getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "ports: $name has no buffer of its own"
+    }
+    set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+  }
+}
 
 # REPAIR
 # Slew repair alone leaves long wires with chains of small buffers, and deep

@@ -51,6 +51,7 @@ set pin_spans {
   scan_out {left 0.10 0.95 spread}
 }
 set clock_port clk
+set async_reset_ports {rst_n ctl_rst_n}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 

@@ -117,6 +117,12 @@ detail-$(1): $(BUILD)/$(1)/pnr/4_place_detail.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
+# The top takes a second ECO round before its final stage
+$(eval $(call stage_rules,rop_top,6_eco_rc,$(BUILD)/rop_top/pnr/6_eco.odb flow/routing.tcl))
+$(eval $(call stage_rules,rop_top,6_eco2,$(BUILD)/rop_top/pnr/6_eco_rc.odb flow/routing.tcl))
+$(BUILD)/rop_top/pnr/6_final.sha: $(BUILD)/rop_top/pnr/6_eco2.odb
+$(BUILD)/rop_top/pnr/6_final.odb: export FINAL_FROM := 6_eco2
+
 .PHONY: floorplan place detail
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))

@@ -49,7 +49,9 @@ covers the finding now. Bench runs are named by their plusargs.
      - One 256-bit eviction bus chained through a register and mux at each
        slice's edge.
      - trial global route of the placed top with no overflow in the north
-       strip (run 006); the full route is pending
+       strip (run 006); the routed top: global route without overflow after
+       the clock tree and repairs, detailed route with no violation (runs 011
+       to 014)
    * - 5
      - The parts sum to 445 x 180 um in a 440 x 178 um outline, slices 1 and 2
        stand 45 um apart, and an 8 um south strip cannot carry the quad
@@ -57,9 +59,11 @@ covers the finding now. Bench runs are named by their plusargs.
      - high
      - Codec column at the east end beyond a 10 um channel; strips sized from
        their wire counts.
-     - floorplan check of channels, aspect and pin sides on the placed top;
-       trial global route with no overflow (run 006); the full route is
-       pending
+     - floorplan check of channels, aspect and pin sides on the placed top
+       and on the routed top (``make routedcheck-rop_top``: channels 9.72 to
+       9.94 um, aspect 2.59, every pin on its side); global route with no
+       overflow after the codec column grew to 80 um and its fence was
+       lifted before the clock tree (runs 009 to 011)
    * - 6
      - With one stop cycle for all slices, a nearer slice's first fill row
        meets the last quad on a bank write port, or the farthest slice misses

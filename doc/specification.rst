@@ -811,23 +811,32 @@ Power grid and IR drop
 layer   slice                              top
 ======  =================================  ===============================================
 M1, M2  rails under every row              rails in the strips and channels
-M5, M6  straps, 5.4 um pitch; pins on M6   straps, 5.4 um pitch
-M7                                         straps, 10.8 um pitch, onto the slices' M6 pins
-M8                                         straps, 20 um pitch
-M9                                         straps, 40 um pitch, at the bump sites
+M5, M6  straps, 5.4 um pitch; pins on M6   straps, 5.4 um pitch; M5 at 2.16 um over memories
+M7                                         straps 0.544 um wide, 5.4 um pitch, onto the slices' M6 pins
+M8                                         straps 1.6 um wide, 8 um pitch
+M9                                         straps 1.6 um wide, 8 um pitch, under the bumps
 ======  =================================  ===============================================
 
-The memories' supply pins on M4 connect to the M5 straps. At the top the
-M6 to M7 and M8 to M9 vias use a wider cut pitch (0.078 and 0.114 um), because
-the default cuts break the spacing rule.
+The memories' supply pins on M4 connect to M5 straps of their own at 2.16 um,
+and these to the M6 straps. At the top the M6 to M7 and M8 to M9 vias use a
+wider cut pitch (0.078 and 0.114 um), because the default cuts break the
+spacing rule. The deck caps M7 at 0.64 um and M8 and M9 at 2 um of width, so
+the top's grid lowers its resistance with straps that stand closer, not
+wider: at 10.8, 20 and 40 um they read 9.0% of drop on VDD (run 013).
+
+The top is fed at its bumps alone: each rail's bumps stand 40 um apart across
+and 52 um apart up, the VSS grid 20 um across from the VDD grid, and each bump
+is a 16 um pad that feeds the M9 straps of its net beneath it.
+``scripts/bump_sources.py`` writes these feed points from the final DEF into
+the top's sign-off configuration.
 
 The static drop must stay within 3% of 0.63 V per rail, 18.9 mV. The drops of
 the two levels add, so we give 1.0% (6.3 mV) to the slice and 2.0% (12.6 mV)
 to the top, whose grid carries the current of all four slices and its own
 logic from the bumps down to the slices' M6 pins. Each SRAM macro counts as
 4 mW: 32 mW (51 mA) for a slice's banks, and 144 mW for the macros of the
-whole block. The drop itself is *(pending)* until the grid is analysed on a
-routed design.
+whole block. The slice's drop passes its 1.0% in its whole sign-off run; the
+top's is in the README with the run that measured it.
 
 Timing across the boundary
 --------------------------

@@ -54,9 +54,17 @@ if {$level eq "rop_slice"} {
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
   # MEMORIES
+  # The memories' M4 rails take M5 straps of their own, joined to the M6
+  # straps above: fed only where the 5.4 um M5 straps crossed them, the
+  # 8.4 um wide encoder banks read 2.4% and 2.7% of drop, the rest of the
+  # die 1% (run 013). At 1.08 um the straps took a quarter of M5 over the
+  # memories, and the decoder's paths beside them lost 25 ps; 2.16 um halves
+  # that.
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $meta_master $encoder_master] \
     -halo [lrepeat 4 $macro_halo]
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
   add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
 }
 
 pdngen

@@ -19,3 +19,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 009_top_codec_column_overflow,rop_top,6_route,,,,153%,not routed,,,working tree on 26e1d45; chains by clock gate; GRT-0116
 010_top_fence_buffers,rop_top,6_route,,,,147%,not routed,,,codec column 80 um; buffers outside the fence
 011_top_routed,rop_top,6_route,33.1,0,-0.35,0,2,77424,0.71 of core,fence off before the tree; flow extraction
+014_top_final,rop_top,6_final,9.9,0,11.0,0,0,77581,0.708 of core,4c72dc2; flow extraction; second ECO round
+012_slice_final,rop_slice,6_final,29.5,0,11.6,0,0,8219,0.557 of core,f959b3d; flow extraction

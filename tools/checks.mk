@@ -23,6 +23,8 @@ CHECK_SLICE_PARASITICS ?= $(CHECK_PLACED)/rop_slice
 CHECK_TOP_PARASITICS ?= $(CHECK_PLACED)/rop_top
 CHECK_CLOCKS ?= ideal
 CHECK_INPUTS := placed-inputs
+# the placed inputs are named by corner
+check_spef = $(1)
 else
 CHECK_SLICE_NETLIST ?= build/signoff/rop_slice/layout/final.v
 CHECK_TOP_NETLIST ?= build/signoff/rop_top/layout/final.v
@@ -32,6 +34,8 @@ CHECK_SLICE_PARASITICS ?= build/signoff/rop_slice/parasitics
 CHECK_TOP_PARASITICS ?= build/signoff/rop_top/parasitics
 CHECK_CLOCKS ?= propagated
 CHECK_INPUTS =
+# the sign-off run names its parasitics by the kit's corner: SS, TT, FF
+check_spef = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 endif
 
 # PLACED INPUTS
@@ -53,7 +57,7 @@ placed-inputs:
 # One session for each mode and corner; a session that cannot run fails
 check_flat_timing_variables = MODE=$(1) CORNER=$(2) CLOCKS=$(CHECK_CLOCKS) \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-	TOP_SPEF=$(CHECK_TOP_PARASITICS)/$(2).spef SLICE_SPEF=$(CHECK_SLICE_PARASITICS)/$(2).spef \
+	TOP_SPEF=$(CHECK_TOP_PARASITICS)/$(call check_spef,$(2)).spef SLICE_SPEF=$(CHECK_SLICE_PARASITICS)/$(call check_spef,$(2)).spef \
 	UNANNOTATED_LIMIT=$(CHECK_UNANNOTATED) REPORTS=$(CHECK_OUT)/flat_timing/$(1)_$(2)
 
 .PHONY: flat-timing
@@ -79,9 +83,9 @@ flat-timing: $(CHECK_INPUTS)
 # Clocks are propagated here at every stage.
 check_clock_report_variables = SCOPE=$(1) CORNER=$(2) AREA=$(if $(filter $(2),$(firstword $(CHECK_CORNERS))),1,0) \
 	$(if $(filter flat,$(1)),TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-	  TOP_SPEF=$(CHECK_TOP_PARASITICS)/$(2).spef SLICE_SPEF=$(CHECK_SLICE_PARASITICS)/$(2).spef,\
+	  TOP_SPEF=$(CHECK_TOP_PARASITICS)/$(call check_spef,$(2)).spef SLICE_SPEF=$(CHECK_SLICE_PARASITICS)/$(call check_spef,$(2)).spef,\
 	  DEF=$(if $(filter rop_top,$(1)),$(CHECK_TOP_DEF),$(CHECK_SLICE_DEF)) \
-	  SPEF=$(if $(filter rop_top,$(1)),$(CHECK_TOP_PARASITICS),$(CHECK_SLICE_PARASITICS))/$(2).spef SLICE_VIEWS=$(CHECK_SLICE_VIEWS)) \
+	  SPEF=$(if $(filter rop_top,$(1)),$(CHECK_TOP_PARASITICS),$(CHECK_SLICE_PARASITICS))/$(call check_spef,$(2)).spef SLICE_VIEWS=$(CHECK_SLICE_VIEWS)) \
 	UNANNOTATED_LIMIT=$(CHECK_UNANNOTATED) REPORTS=$(CHECK_OUT)/clock_report/$(1)_$(2)
 
 .PHONY: clock-report

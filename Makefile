@@ -416,6 +416,31 @@ $(addprefix handoff-,$(HANDOFF_FOLDERS)): handoff-%:
 	fi
 	@echo "handoff: $(HANDOFF)/$*, $$(($$(wc -l < $(HANDOFF)/$*/MANIFEST.tsv) - 1)) files in MANIFEST.tsv"
 
+# DRC DRAWS
+# The sign-off's DRC checks a draw of the die's 10 um windows (36 of them or a
+# fifth, whichever is more). Further draws on revision B's masks, the ones that
+# ship, each with its own seed and folder; scripts/drc_draws.py then lists each
+# draw's windows and markers. Every draw runs, and the target fails if any
+# failed.
+DRC_SEEDS := 1 2 3 4 5
+DRC_DRAWS := $(BUILD)/drc_draws
+
+.PHONY: drc-draws $(foreach level,$(LEVELS),drc-draws-$(level)_respin)
+drc-draws: $(foreach level,$(LEVELS),drc-draws-$(level)_respin)
+
+$(foreach level,$(LEVELS),drc-draws-$(level)_respin): drc-draws-%: $(BUILD)/%/pnr/6_final.gds
+	@mkdir -p $(DRC_DRAWS)/$*
+	@failed=0; \
+	for seed in $(DRC_SEEDS); do \
+	  if signoff run signoff/$*.toml -j $(THREADS) --only drc --seed $$seed --out $(DRC_DRAWS)/$*/seed$$seed \
+	      > $(DRC_DRAWS)/$*/seed$$seed.log 2>&1; then \
+	    echo "drc draw: $* seed $$seed: $$(tail -n 1 $(DRC_DRAWS)/$*/seed$$seed.log)"; \
+	  else \
+	    echo "drc draw: $* seed $$seed FAILED: $$(tail -n 1 $(DRC_DRAWS)/$*/seed$$seed.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # EQUIVALENCE
 # The last netlist of the slice's CI flow against its RTL, in functional mode.
 # Scan outputs come off both sides, since only the netlist drives them.

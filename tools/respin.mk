@@ -8,9 +8,9 @@
 respin_rtl = $(addprefix $(RESPIN)/src/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESPIN)/src/designs/$(1).json))
 
 # $(call respin_layout,LEVEL,STAGE,RESULTS,NETLIST): as layout, with the
-# respin's own router options
+# respin's own router options and revision B's slice views for the top
 RESPIN_OPTIONS := tools/respin_options.tcl
-respin_layout = LEVEL=$(1) RESULTS=$(3) NETLIST=$(4) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_OPTIONS=$(RESPIN_OPTIONS) \
+respin_layout = SLICE_VIEWS=$(BUILD)/rop_slice_respin/views LEVEL=$(1) RESULTS=$(3) NETLIST=$(4) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_OPTIONS=$(RESPIN_OPTIONS) \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(3)/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
 	|| { tail -n 40 $(3)/$(2).log; exit 1; }
 
@@ -73,10 +73,10 @@ $(RESPIN_SLICE_VIEWS) &: $(BUILD)/rop_slice_respin/views/views.sha
 respin-views: $(RESPIN_SLICE_VIEWS)
 
 # TOP
-# The top's session reads the base slice's abstract and views. The abstract
-# must equal the respin slice's, since the respin moves no pin of the slice
-# and blocks no other layer.
-$(eval $(call respin_rules,rop_top,7_respin_top,$(SLICE_VIEWS)))
+# The top's session reads the respin slice's abstract and views. The abstract
+# must equal the base slice's, since the respin moves no pin of the slice and
+# blocks no other layer.
+$(eval $(call respin_rules,rop_top,7_respin_top,$(RESPIN_SLICE_VIEWS)))
 $(BUILD)/rop_top_respin/pnr/7_respin_top.sha: | respin-abstract
 
 .PHONY: respin-abstract

@@ -258,10 +258,10 @@ respin-scan: $(foreach level,$(LEVELS),$(BUILD)/$(level)_respin/pnr/6_final.def)
 .PHONY: $(foreach level,$(LEVELS),signoff-$(level)_respin)
 # The base's final DEF is the start of each [frozen] table
 signoff-rop_slice_respin: $(BUILD)/rop_slice_respin/pnr/6_final.gds $(RESPIN_SLICE_VIEWS) $(BUILD)/rop_slice/pnr/6_final.def
-	signoff run signoff/rop_slice_respin.toml -j $(THREADS)
+	signoff run signoff/rop_slice_respin.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-rop_top_respin: $(BUILD)/rop_top_respin/pnr/6_final.gds $(BUILD)/rop_top/pnr/6_final.def
-	signoff run signoff/rop_top_respin.toml -j $(THREADS)
+	signoff run signoff/rop_top_respin.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: respin
 respin: $(foreach level,$(LEVELS),$(BUILD)/$(level)_respin/pnr/6_final.gds) $(RESPIN_SLICE_VIEWS) respin-gates respin-scan
@@ -289,19 +289,18 @@ $(foreach level,$(LEVELS),routedcheck-$(level)): routedcheck-%: $(BUILD)/%/pnr/6
 
 # TOP VIEWS
 # The top's abstract and Liberty views for the chip, one session a corner like
-# the slice's. Both revisions read revision A's slice views, as the respin's
-# top stage does; the respin moves no pin of the slice.
-# $(call top_views_rules,FOLDER,STAGE)
+# the slice's. Each revision's top reads its own revision's slice views.
+# $(call top_views_rules,FOLDER,STAGE,SLICE_VIEWS_FOLDER)
 top_views = $(BUILD)/$(1)/views/rop_top.lef $(foreach suffix,SS TT FF,$(BUILD)/$(1)/views/rop_top_$(suffix).lib)
 define top_views_rules
-$(BUILD)/$(1)/views/views.sha: $(BUILD)/$(1)/pnr/$(2).odb $(SLICE_VIEWS) flow/views.tcl $(call flow_common,rop_top) FORCE
+$(BUILD)/$(1)/views/views.sha: $(BUILD)/$(1)/pnr/$(2).odb $(BUILD)/$(3)/rop_slice.lef $(foreach suffix,SS TT FF,$(BUILD)/$(3)/rop_slice_$(suffix).lib) flow/views.tcl $(call flow_common,rop_top) FORCE
 	@mkdir -p $(BUILD)/$(1)/views
-	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call layout,rop_top,views,pnr,rop_top.v) $(2) $$(LAYOUT_VERSION))
+	@$$(call stamp,$$@,$$(filter-out FORCE,$$^),$$(call layout,rop_top,views,pnr,rop_top.v) $(2) $(3) $$(LAYOUT_VERSION))
 
 $(call top_views,$(1)) &: $(BUILD)/$(1)/views/views.sha
 	@echo "views: $(1) from $(2)"
 	@for corner in slow typical fast; do \
-	  CORNER=$$$$corner STAGE=$(2) $(call layout,rop_top,views,$(BUILD)/$(1)/pnr,$(BUILD)/$(1)/synth/rop_top.v); \
+	  SLICE_VIEWS=$(BUILD)/$(3) CORNER=$$$$corner STAGE=$(2) $(call layout,rop_top,views,$(BUILD)/$(1)/pnr,$(BUILD)/$(1)/synth/rop_top.v); \
 	  mv $(BUILD)/$(1)/pnr/views.log $(BUILD)/$(1)/views/$$$$corner.log; \
 	done
 endef
@@ -312,8 +311,8 @@ endef
 # beside them.
 RESPIN_STAGE := 6_final
 
-$(eval $(call top_views_rules,rop_top,6_final))
-$(eval $(call top_views_rules,rop_top_respin,$(RESPIN_STAGE)))
+$(eval $(call top_views_rules,rop_top,6_final,rop_slice/views))
+$(eval $(call top_views_rules,rop_top_respin,$(RESPIN_STAGE),rop_slice_respin/views))
 
 # LAYER COMPARISON
 # Revision B against revision A, shape by shape on every layer; every layer
@@ -340,7 +339,7 @@ spares-rop_top: $(BUILD)/rop_top/pnr/6_final.def $(BUILD)/rop_slice/views/rop_sl
 spares-rop_slice_respin: $(BUILD)/rop_slice_respin/pnr/$(RESPIN_STAGE).def
 	@$(call spare_report,rop_slice,$(BUILD)/rop_slice_respin/pnr/spares,$<,B,)
 
-spares-rop_top_respin: $(BUILD)/rop_top_respin/pnr/$(RESPIN_STAGE).def $(BUILD)/rop_slice/views/rop_slice.lef
+spares-rop_top_respin: $(BUILD)/rop_top_respin/pnr/$(RESPIN_STAGE).def $(BUILD)/rop_slice_respin/views/rop_slice.lef
 	@$(call spare_report,rop_top,$(BUILD)/rop_top_respin/pnr/spares,$<,B,$(word 2,$^))
 
 # BAD INPUTS
@@ -415,6 +414,32 @@ $(addprefix handoff-,$(HANDOFF_FOLDERS)): handoff-%:
 	  pack $${level}_respin.sdc constraints/respin/$$level.sdc "constraints, func mode, revision B's own, read after the func mode's"; \
 	fi
 	@echo "handoff: $(HANDOFF)/$*, $$(($$(wc -l < $(HANDOFF)/$*/MANIFEST.tsv) - 1)) files in MANIFEST.tsv"
+
+# VIEW COMPARISON
+# Revision B's Liberty views against revision A's at each corner: every arc
+# of the top, and the slice's arcs from clk. views-compare-bad shows the
+# comparison failing on two views of different cells.
+VIEW_COMPARE := $(BUILD)/rop_top_respin/views/compare
+
+.PHONY: views-compare views-compare-bad
+views-compare: $(call top_views,rop_top) $(call top_views,rop_top_respin) $(SLICE_VIEWS) $(RESPIN_SLICE_VIEWS)
+	@mkdir -p $(VIEW_COMPARE)
+	@for suffix in SS TT FF; do \
+	  python3 scripts/compare_liberty.py $(BUILD)/rop_top/views/rop_top_$$suffix.lib $(BUILD)/rop_top_respin/views/rop_top_$$suffix.lib \
+	    > $(VIEW_COMPARE)/rop_top_$$suffix.txt; \
+	  python3 scripts/compare_liberty.py --related clk $(BUILD)/rop_slice/views/rop_slice_$$suffix.lib $(BUILD)/rop_slice_respin/views/rop_slice_$$suffix.lib \
+	    > $(VIEW_COMPARE)/rop_slice_$$suffix.txt; \
+	  echo "views: $$suffix quad_ready $$(awk '$$1 == "quad_ready" && $$5 ~ /^cell_/ {if ($$NF > worst) worst = $$NF} END {printf "%.2f", worst}' $(VIEW_COMPARE)/rop_top_$$suffix.txt) ps;" \
+	    "top $$(tail -n 1 $(VIEW_COMPARE)/rop_top_$$suffix.txt); slice from clk $$(tail -n 1 $(VIEW_COMPARE)/rop_slice_$$suffix.txt)"; \
+	done
+
+views-compare-bad: $(call top_views,rop_top) $(SLICE_VIEWS)
+	@mkdir -p $(BAD)
+	@if python3 scripts/compare_liberty.py $(BUILD)/rop_slice/views/rop_slice_SS.lib $(BUILD)/rop_top/views/rop_top_SS.lib > $(BAD)/views_compare.txt; then \
+	  echo "bad input: the view comparison passed the slice against the top"; exit 1; \
+	else \
+	  echo "bad input: the view comparison failed on the slice against the top, as it must: $$(tail -n 1 $(BAD)/views_compare.txt)"; \
+	fi
 
 # DRC DRAWS
 # The sign-off's DRC checks a draw of the die's 10 um windows (36 of them or a
@@ -528,11 +553,13 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # the committed files, then the project's own checks: flat timing, clock and
 # SLVT reports, scan shift and the four-state reset check on the final
 # netlists, and the floorplan check on the routed levels. Every step runs,
-# and the target fails if any failed.
+# and the target fails if any failed. The sign-off runs apply the release
+# bars; RECORD=1 also writes their figures to runs/signoff.csv.
+SIGNOFF_FLAGS := --release $(if $(RECORD),--record)
 SIGNOFF_STEPS := signoff-rop_slice signoff-rop_top layout-checks \
 	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
 	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top \
-	respin signoff-rop_slice_respin signoff-rop_top_respin layout-checks-respin respin-xcheck \
+	respin views-compare signoff-rop_slice_respin signoff-rop_top_respin layout-checks-respin respin-xcheck \
 	layers-rop_slice layers-rop_top spares-rop_slice spares-rop_top spares-rop_slice_respin spares-rop_top_respin
 
 # REVISION B'S OWN CHECKS
@@ -555,10 +582,10 @@ respin-xcheck: $(foreach level,$(LEVELS),$(BUILD)/$(level)_respin/pnr/6_final.de
 
 .PHONY: $(foreach level,$(LEVELS),signoff-$(level))
 signoff-rop_slice: $(BUILD)/rop_slice/pnr/6_final.gds $(SLICE_VIEWS)
-	signoff run signoff/rop_slice.toml -j $(THREADS)
+	signoff run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-rop_top: $(BUILD)/rop_top/pnr/6_final.gds
-	signoff run signoff/rop_top.toml -j $(THREADS)
+	signoff run signoff/rop_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
 signoff:

@@ -4,9 +4,11 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/routing.tcl
 
 # DESIGN
-# Revision A's routed top, with the base slice's abstract and views, which
-# the respin of the slice leaves as they were. The respin keeps the base's
-# stage name for its result, so that the GDS step serves both revisions.
+# Revision A's routed top, with revision B's slice views: Change 1 sits on
+# the slice's ready path, which reaches quad_ready. The respin moves no pin
+# of the slice, so its abstract equals the base's. The respin keeps the
+# base's stage name for its result, so that the GDS step serves both
+# revisions.
 read_db [file join $results .. .. $level pnr 6_final.odb]
 set ::clock_tree_built 1
 read_constraints

@@ -11,8 +11,13 @@ set_thread_count $::env(THREADS)
 file mkdir $results
 source $flow_dir/settings/$level.tcl
 
-# The hardened slice's views, for the top
-set slice_views [file normalize [file join $results .. .. rop_slice views]]
+# The hardened slice's views, for the top: the base slice's unless the
+# session names a revision's own
+if {[info exists ::env(SLICE_VIEWS)]} {
+  set slice_views [file normalize $::env(SLICE_VIEWS)]
+} else {
+  set slice_views [file normalize [file join $results .. .. rop_slice views]]
+}
 
 # LIBRARIES
 # Placement stages time the slow corner alone. Later stages set flow_corners

@@ -450,7 +450,7 @@ views-compare-bad: $(call top_views,rop_top) $(SLICE_VIEWS)
 DRC_SEEDS := 1 2 3 4 5
 DRC_DRAWS := $(BUILD)/drc_draws
 
-.PHONY: drc-draws $(foreach level,$(LEVELS),drc-draws-$(level)_respin)
+.PHONY: drc-draws drc-draws-bad $(foreach level,$(LEVELS),drc-draws-$(level)_respin)
 drc-draws: $(foreach level,$(LEVELS),drc-draws-$(level)_respin)
 
 $(foreach level,$(LEVELS),drc-draws-$(level)_respin): drc-draws-%: $(BUILD)/%/pnr/6_final.gds
@@ -464,7 +464,21 @@ $(foreach level,$(LEVELS),drc-draws-$(level)_respin): drc-draws-%: $(BUILD)/%/pn
 	    echo "drc draw: $* seed $$seed FAILED: $$(tail -n 1 $(DRC_DRAWS)/$*/seed$$seed.log)"; failed=1; \
 	  fi; \
 	done; \
+	$(PYTHON_EXE) scripts/drc_draws.py --output $(DRC_DRAWS)/$*/summary.txt $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$*/seed$(seed)) || failed=1; \
 	exit $$failed
+
+# The summary fails on a draw whose report counts a marker
+drc-draws-bad:
+	@mkdir -p $(BAD)/drc_draw
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["checks"]["drc"]["status"] = "fail"; \
+	  report["checks"]["drc"]["figures"]["drc_violations"]["value"] = 1; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(DRC_DRAWS)/rop_slice_respin/seed1/report.json $(BAD)/drc_draw/report.json
+	@ln -sfn $(abspath $(DRC_DRAWS)/rop_slice_respin/seed1/drc) $(BAD)/drc_draw/drc
+	@if $(PYTHON_EXE) scripts/drc_draws.py --output $(BAD)/drc_draw.txt $(BAD)/drc_draw > /dev/null; then \
+	  echo "bad input: the draw summary passed a draw with a marker"; exit 1; \
+	else \
+	  echo "bad input: the draw summary failed on a draw with a marker, as it must: $$(tail -n 1 $(BAD)/drc_draw.txt)"; \
+	fi
 
 # EQUIVALENCE
 # The last netlist of the slice's CI flow against its RTL, in functional mode.

@@ -369,6 +369,69 @@ spares-bad: $(BUILD)/rop_slice/pnr/6_final.def
 	  echo "bad input: spares failed with a spare removed, as it must:"; grep '^FAIL\|^Error' $(BAD)/spare_removed.txt; \
 	fi
 
+# HOLD CHAINS AND CLOCK DEPTH
+# The hold cells on the worst setup paths of the final top, with the hold
+# check that each serves in every mode and corner, and the top's clock tree
+# by region and unit with the derates' cost. Function and shift read the
+# sign-off's parasitics by corner, the layout mode the flow's one extraction.
+# hold-insertion replays the route stage's repairs on the tree stage's
+# database in memory, and reports the chains' endpoints at each step.
+STUDY := $(BUILD)/study
+STUDY_ODB ?= $(BUILD)/rop_top/pnr/6_final.odb
+STUDY_PARASITICS ?= $(BUILD)/signoff/rop_top/parasitics
+STUDY_LAYOUT_PARASITICS ?= $(BUILD)/rop_top/pnr/6_final.spef
+STUDY_SLICE_VIEWS ?= $(BUILD)/rop_slice/views
+STUDY_ENDPOINTS ?= 50
+
+# $(call study_run,STUDY,MODE,PARASITICS,OUT,VARIABLES)
+study_run = mkdir -p $(4); \
+	( $(call layout_script,scripts/hold_chains_clock_depth.tcl,$(4)/session.log,STUDY=$(1) MODE=$(2) \
+	  ODB=$(STUDY_ODB) PARASITICS=$(3) SLICE_VIEWS=$(STUDY_SLICE_VIEWS) ENDPOINT_COUNT=$(STUDY_ENDPOINTS) \
+	  REPORTS=$(4) $(5)) ) > $(4)/messages.txt \
+	  || { grep -h '^Error' $(4)/messages.txt; echo "FAIL study $(1) $(2), see $(4)/session.log"; exit 1; }; \
+	cat $(4)/summary.txt
+
+.PHONY: hold-chains clock-depth hold-insertion study study-bad
+hold-chains: THREADS := 4
+hold-chains:
+	@rm -rf $(STUDY)/hold_*
+	@$(call study_run,hold,func,$(STUDY_PARASITICS),$(STUDY)/hold_func,)
+	@$(call study_run,hold,shift,$(STUDY_PARASITICS),$(STUDY)/hold_shift,ENDPOINT_LIST=$(STUDY)/hold_func/endpoints.txt)
+	@$(call study_run,hold,layout,$(STUDY_LAYOUT_PARASITICS),$(STUDY)/hold_layout,ENDPOINT_LIST=$(STUDY)/hold_func/endpoints.txt)
+
+clock-depth: THREADS := 4
+clock-depth:
+	@rm -rf $(STUDY)/clock_func
+	@$(call study_run,clock,func,$(STUDY_PARASITICS),$(STUDY)/clock_func,)
+
+hold-insertion: THREADS := 4
+hold-insertion: $(STUDY)/hold_func/chains.txt
+	@mkdir -p $(STUDY)/insertion
+	@( $(call layout_script,scripts/hold_insertion.tcl,$(STUDY)/insertion/session.log,LEVEL=rop_top RESULTS=$(BUILD)/rop_top/pnr \
+	  THREADS=$(THREADS) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_ODB=$(BUILD)/rop_top/pnr/5_cts.odb \
+	  ENDPOINT_LIST=$< REPORTS=$(STUDY)/insertion) ) > $(STUDY)/insertion/messages.txt \
+	  || { grep -h '^Error' $(STUDY)/insertion/messages.txt; echo "FAIL hold insertion, see $(STUDY)/insertion/session.log"; exit 1; }
+	@cat $(STUDY)/insertion/insertion.txt
+
+$(STUDY)/hold_func/chains.txt:
+	@$(MAKE) --no-print-directory hold-chains
+
+study: hold-chains clock-depth
+
+# The study fails on parasitics that annotate nothing, and on an endpoint
+# that the design does not hold
+# $(call study_expect_failure,NAME,PARASITICS,VARIABLES)
+study_expect_failure = if ( $(call study_run,hold,func,$(2),$(BAD)/study_$(1),$(3)) ) > $(BAD)/study_$(1).txt 2>&1; then \
+	  echo "bad input: the study passed with $(1)"; exit 1; \
+	fi; \
+	echo "bad input: the study failed with $(1), as it must:"; grep -h '^Error\|^FAIL' $(BAD)/study_$(1).txt
+
+study-bad: THREADS := 4
+study-bad:
+	@mkdir -p $(BAD)
+	@$(call study_expect_failure,parasitics_cut,tests/cases/parasitics_cut/slow.spef,)
+	@$(call study_expect_failure,unknown_endpoint,$(STUDY_PARASITICS),ENDPOINT_LIST=tests/cases/study_unknown_endpoint.txt)
+
 # HAND-OFF
 # Each level and revision in a folder of its own: GDS, DEF, LEF, Liberty and
 # SPEF at each corner, the final netlist and the constraints of each mode,

@@ -375,61 +375,61 @@ spares-bad: $(BUILD)/rop_slice/pnr/6_final.def
 # sign-off's parasitics by corner, the layout mode the flow's one extraction.
 # hold-insertion replays the route stage's repairs on the tree stage's
 # database in memory, and reports the chains' endpoints at each step.
-STUDY := $(BUILD)/study
-STUDY_ODB ?= $(BUILD)/rop_top/pnr/6_final.odb
-STUDY_PARASITICS ?= $(BUILD)/signoff/rop_top/parasitics
-STUDY_LAYOUT_PARASITICS ?= $(BUILD)/rop_top/pnr/6_final.spef
-STUDY_SLICE_VIEWS ?= $(BUILD)/rop_slice/views
-STUDY_ENDPOINTS ?= 50
+TIMING_REPORTS := $(BUILD)/timing_reports
+REPORT_ODB ?= $(BUILD)/rop_top/pnr/6_final.odb
+REPORT_PARASITICS ?= $(BUILD)/signoff/rop_top/parasitics
+REPORT_LAYOUT_PARASITICS ?= $(BUILD)/rop_top/pnr/6_final.spef
+REPORT_SLICE_VIEWS ?= $(BUILD)/rop_slice/views
+REPORT_ENDPOINTS ?= 50
 
-# $(call study_run,STUDY,MODE,PARASITICS,OUT,VARIABLES)
-study_run = mkdir -p $(4); \
-	( $(call layout_script,scripts/hold_chains_clock_depth.tcl,$(4)/session.log,STUDY=$(1) MODE=$(2) \
-	  ODB=$(STUDY_ODB) PARASITICS=$(3) SLICE_VIEWS=$(STUDY_SLICE_VIEWS) ENDPOINT_COUNT=$(STUDY_ENDPOINTS) \
+# $(call report_run,KIND,MODE,PARASITICS,OUT,VARIABLES)
+report_run = mkdir -p $(4); \
+	( $(call layout_script,scripts/hold_chains_clock_depth.tcl,$(4)/session.log,REPORT=$(1) MODE=$(2) \
+	  ODB=$(REPORT_ODB) PARASITICS=$(3) SLICE_VIEWS=$(REPORT_SLICE_VIEWS) ENDPOINT_COUNT=$(REPORT_ENDPOINTS) \
 	  REPORTS=$(4) $(5)) ) > $(4)/messages.txt \
-	  || { grep -h '^Error' $(4)/messages.txt; echo "FAIL study $(1) $(2), see $(4)/session.log"; exit 1; }; \
+	  || { grep -h '^Error' $(4)/messages.txt; echo "FAIL report $(1) $(2), see $(4)/session.log"; exit 1; }; \
 	cat $(4)/summary.txt
 
-.PHONY: hold-chains clock-depth hold-insertion study study-bad
+.PHONY: hold-chains clock-depth hold-insertion timing-reports timing-reports-bad
 hold-chains: THREADS := 4
 hold-chains:
-	@rm -rf $(STUDY)/hold_*
-	@$(call study_run,hold,func,$(STUDY_PARASITICS),$(STUDY)/hold_func,)
-	@$(call study_run,hold,shift,$(STUDY_PARASITICS),$(STUDY)/hold_shift,ENDPOINT_LIST=$(STUDY)/hold_func/endpoints.txt)
-	@$(call study_run,hold,layout,$(STUDY_LAYOUT_PARASITICS),$(STUDY)/hold_layout,ENDPOINT_LIST=$(STUDY)/hold_func/endpoints.txt)
+	@rm -rf $(TIMING_REPORTS)/hold_*
+	@$(call report_run,hold,func,$(REPORT_PARASITICS),$(TIMING_REPORTS)/hold_func,)
+	@$(call report_run,hold,shift,$(REPORT_PARASITICS),$(TIMING_REPORTS)/hold_shift,ENDPOINT_LIST=$(TIMING_REPORTS)/hold_func/endpoints.txt)
+	@$(call report_run,hold,layout,$(REPORT_LAYOUT_PARASITICS),$(TIMING_REPORTS)/hold_layout,ENDPOINT_LIST=$(TIMING_REPORTS)/hold_func/endpoints.txt)
 
 clock-depth: THREADS := 4
 clock-depth:
-	@rm -rf $(STUDY)/clock_func
-	@$(call study_run,clock,func,$(STUDY_PARASITICS),$(STUDY)/clock_func,)
+	@rm -rf $(TIMING_REPORTS)/clock_func
+	@$(call report_run,clock,func,$(REPORT_PARASITICS),$(TIMING_REPORTS)/clock_func,)
 
 hold-insertion: THREADS := 4
-hold-insertion: $(STUDY)/hold_func/chains.txt
-	@mkdir -p $(STUDY)/insertion
-	@( $(call layout_script,scripts/hold_insertion.tcl,$(STUDY)/insertion/session.log,LEVEL=rop_top RESULTS=$(BUILD)/rop_top/pnr \
+hold-insertion: $(TIMING_REPORTS)/hold_func/chains.txt
+	@mkdir -p $(TIMING_REPORTS)/insertion
+	@( $(call layout_script,scripts/hold_insertion.tcl,$(TIMING_REPORTS)/insertion/session.log,LEVEL=rop_top RESULTS=$(BUILD)/rop_top/pnr \
 	  THREADS=$(THREADS) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) STAGE_ODB=$(BUILD)/rop_top/pnr/5_cts.odb \
-	  ENDPOINT_LIST=$< REPORTS=$(STUDY)/insertion) ) > $(STUDY)/insertion/messages.txt \
-	  || { grep -h '^Error' $(STUDY)/insertion/messages.txt; echo "FAIL hold insertion, see $(STUDY)/insertion/session.log"; exit 1; }
-	@cat $(STUDY)/insertion/insertion.txt
+	  ENDPOINT_LIST=$< REPORTS=$(TIMING_REPORTS)/insertion) ) > $(TIMING_REPORTS)/insertion/messages.txt \
+	  || { grep -h '^Error' $(TIMING_REPORTS)/insertion/messages.txt; echo "FAIL hold insertion, see $(TIMING_REPORTS)/insertion/session.log"; exit 1; }
+	@cat $(TIMING_REPORTS)/insertion/insertion.txt
 
-$(STUDY)/hold_func/chains.txt:
+$(TIMING_REPORTS)/hold_func/chains.txt:
 	@$(MAKE) --no-print-directory hold-chains
 
-study: hold-chains clock-depth
+timing-reports: hold-chains clock-depth
 
-# The study fails on parasitics that annotate nothing, and on an endpoint
+# The reports fail on parasitics that annotate nothing, and on an endpoint
 # that the design does not hold
-# $(call study_expect_failure,NAME,PARASITICS,VARIABLES)
-study_expect_failure = if ( $(call study_run,hold,func,$(2),$(BAD)/study_$(1),$(3)) ) > $(BAD)/study_$(1).txt 2>&1; then \
-	  echo "bad input: the study passed with $(1)"; exit 1; \
+# $(call report_expect_failure,NAME,PARASITICS,VARIABLES)
+report_expect_failure = if ( $(call report_run,hold,func,$(2),$(BAD)/report_$(1),$(3)) ) > $(BAD)/report_$(1).txt 2>&1; then \
+	  echo "bad input: the report passed with $(1)"; exit 1; \
 	fi; \
-	echo "bad input: the study failed with $(1), as it must:"; grep -h '^Error\|^FAIL' $(BAD)/study_$(1).txt
+	echo "bad input: the report failed with $(1), as it must:"; grep -h '^Error\|^FAIL' $(BAD)/report_$(1).txt
 
-study-bad: THREADS := 4
-study-bad:
+timing-reports-bad: THREADS := 4
+timing-reports-bad:
 	@mkdir -p $(BAD)
-	@$(call study_expect_failure,parasitics_cut,tests/cases/parasitics_cut/slow.spef,)
-	@$(call study_expect_failure,unknown_endpoint,$(STUDY_PARASITICS),ENDPOINT_LIST=tests/cases/study_unknown_endpoint.txt)
+	@$(call report_expect_failure,parasitics_cut,tests/cases/parasitics_cut/slow.spef,)
+	@$(call report_expect_failure,unknown_endpoint,$(REPORT_PARASITICS),ENDPOINT_LIST=tests/cases/unknown_endpoint.txt)
 
 # HAND-OFF
 # Each level and revision in a folder of its own: GDS, DEF, LEF, Liberty and
@@ -631,8 +631,10 @@ early: $(foreach level,$(LEVELS),early-$(level))
 # SLVT reports, scan shift and the four-state reset check on the final
 # netlists, and the floorplan check on the routed levels. Every step runs,
 # and the target fails if any failed. The sign-off runs apply the release
-# bars; RECORD=1 also writes their figures to runs/signoff.csv.
-SIGNOFF_FLAGS := --release $(if $(RECORD),--record)
+# bars, which hold the main figures to runs/signoff.csv; RECORD=1 writes the
+# figures there in place of the release bars, since the sign-off command
+# takes only one of the two in a run.
+SIGNOFF_FLAGS := $(if $(RECORD),--record,--release)
 SIGNOFF_STEPS := signoff-rop_slice signoff-rop_top layout-checks \
 	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
 	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top \

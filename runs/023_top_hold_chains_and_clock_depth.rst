@@ -7,8 +7,8 @@ setup endpoints, and a clock tree of about eleven levels whose derates cost
 every path. The data are the final top's database (``6_final.odb``), the
 sign-off's extraction at SS, TT and FF, the flow's own extraction
 (``6_final.spef``) for the layout's view, the slice's timing views and the
-final timing report. ``make study`` writes every figure below to
-``build/study``, on four threads; ``make hold-insertion`` replays the route
+final timing report. ``make timing-reports`` writes every figure below to
+``build/timing_reports``, on four threads; ``make hold-insertion`` replays the route
 stage's repairs on the tree stage's database in memory and writes nothing
 back.
 
@@ -376,7 +376,7 @@ Not measured
 * The slices' own trees are not included: the slices are read by their
   timing views, and the 27 of the 1,613 paths that end at a slice pin count
   from that pin.
-* The clock study is at SS only, in function. Hold cells beyond the 50
+* The clock report is at SS only, in function. Hold cells beyond the 50
   worst setup endpoints are not counted here (run 015 counts them all).
 * With no depth-based derate in the constraints, no derate table by depth
   was compared.

@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] timing_session.tcl]
 
-set study [setting STUDY]
+set report_kind [setting REPORT]
 set mode [setting MODE func]
 set odb [setting ODB]
 set parasitics [setting PARASITICS]
@@ -9,18 +9,18 @@ set reports [setting REPORTS]
 set hold_prefix [setting HOLD_PREFIX hold]
 set endpoint_count [setting ENDPOINT_COUNT 50]
 set derate_sample [setting DERATE_SAMPLE 2000]
-if {$study ni {hold clock} || $mode ni {func shift layout}} {
-  cannot_run "study $study or mode $mode unknown"
+if {$report_kind ni {hold clock} || $mode ni {func shift layout}} {
+  cannot_run "report $report_kind or mode $mode unknown"
 }
-if {$study eq "clock" && $mode ne "func"} {
-  cannot_run "the clock study reads the functional mode only"
+if {$report_kind eq "clock" && $mode ne "func"} {
+  cannot_run "the clock report reads the functional mode only"
 }
 file mkdir $reports
 
 # CORNERS
-# Hold is read at every corner. The clock study keeps the slow corner alone,
+# Hold is read at every corner. The clock report keeps the slow corner alone,
 # since a pin's early arrival in a session of several corners is the fast one.
-if {$study eq "hold"} {
+if {$report_kind eq "hold"} {
   set corners {slow typical fast}
 } else {
   set corners {slow}
@@ -169,7 +169,7 @@ proc write_lines {path lines} {
   close $channel
 }
 
-if {$study eq "hold"} {
+if {$report_kind eq "hold"} {
   # SETUP ENDPOINTS
   # The worst endpoints at the slow corner, or those of a list, so that the
   # shift mode reads the functional mode's endpoints
@@ -193,7 +193,7 @@ if {$study eq "hold"} {
     }
   }
   if {[llength $endpoints] == 0} {
-    cannot_run "no setup endpoint to study"
+    cannot_run "no setup endpoint to report"
   }
   write_lines $reports/endpoints.txt $endpoints
   set chained_endpoints {}
@@ -344,7 +344,7 @@ if {$study eq "hold"} {
   }
 }
 
-if {$study eq "clock"} {
+if {$report_kind eq "clock"} {
   # CLOCK TREE
   # Every net of the tree from the clock port, through its buffers, inverters
   # and clock gates. A gate passes the clock from its CLK pin only.

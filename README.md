@@ -179,8 +179,8 @@ SPEF at each corner, the final netlist, the constraints of each mode) into
 sha256. `make model` runs the protocol models, `make sim` the testbench in
 the four-state simulator, `make review` the review bench, and
 `make layout-checks-bad`, `make netsim-faults-LEVEL`, `make layers-bad`,
-`make spares-bad`, `make respin-gates-bad` and `make study-bad` show the own
-checks failing on bad inputs. `make study` lists the hold cells on the top's
+`make spares-bad`, `make respin-gates-bad` and `make timing-reports-bad` show the own
+checks failing on bad inputs. `make timing-reports` lists the hold cells on the top's
 worst setup paths with the hold check each one serves, and the top's clock
 tree by region and unit with the derates' cost; `make hold-insertion` replays
 the route stage's repairs to show where those hold cells came from (run 023).

@@ -468,6 +468,10 @@ equivalence: $(EQUIV)/job.yaml
 	@echo "equivalence: rop_slice $(EQUIV_STAGE) against the RTL"
 	@$(call prove,$(EQUIV),job.yaml)
 
+# Every final netlist of both revisions against its own RTL, and the bad input
+# equivalence-bad
+include tools/equivalence.mk
+
 # SIMULATION
 # Every run of the bench, four-state, on the RTL with the project's own
 # macro and clock-gate models
@@ -526,13 +530,14 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 # Whole runs, one level after the other, on both levels rebuilt to GDS from
 # the committed files, then the project's own checks: flat timing, clock and
-# SLVT reports, scan shift and the four-state reset check on the final
-# netlists, and the floorplan check on the routed levels. Every step runs,
-# and the target fails if any failed.
+# SLVT reports, scan shift, the four-state reset check and the equivalence
+# with the RTL on the final netlists, and the floorplan check on the routed
+# levels. Every step runs, and the target fails if any failed.
 SIGNOFF_STEPS := signoff-rop_slice signoff-rop_top layout-checks \
 	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
 	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top \
 	respin signoff-rop_slice_respin signoff-rop_top_respin layout-checks-respin respin-xcheck \
+	equivalence-rop_slice equivalence-rop_top equivalence-rop_slice_respin equivalence-rop_top_respin \
 	layers-rop_slice layers-rop_top spares-rop_slice spares-rop_top spares-rop_slice_respin spares-rop_top_respin
 
 # REVISION B'S OWN CHECKS

@@ -137,7 +137,7 @@ Listed weaknesses and items not covered:
 | `flow/` | one layout script per stage, with per-level settings, and the respin's ECO stages |
 | `eco/` | revision B's patches to the RTL and the tests, and the cells of each change |
 | `scripts/` | the project's own checks on layouts, the layer comparison, the spare report, the bump feed points and the drop map |
-| `tools/` | the tool layer: commands, synthesis script, layout options, equivalence job |
+| `tools/` | the tool layer: commands, synthesis script, layout options, equivalence jobs |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off command and make |
 | `doc/` | specification, interface, units, integration notes, design review |
@@ -170,8 +170,11 @@ both routed levels, and the routed pictures. It then builds revision B
 level, the GDS, the slice's views, the gate count and the scan shift), runs
 the sign-off command whole on `rop_slice_respin` and `rop_top_respin`,
 revision B's flat timing, clock and SLVT reports and four-state reset check,
-the layer comparison of each level's GDS between the revisions, and the
-spare-placement report of each level and revision. About three hours on 8 threads.
+the equivalence proof of each level's final netlist of both revisions against
+its own RTL (`make equivalence-LEVEL`, with LEVEL one of `rop_slice`,
+`rop_top`, `rop_slice_respin` and `rop_top_respin`), the layer comparison of
+each level's GDS between the revisions, and the spare-placement report of
+each level and revision. About three hours on 8 threads.
 
 `make handoff` packs each level and revision (GDS, DEF, LEF, Liberty and
 SPEF at each corner, the final netlist, the constraints of each mode) into
@@ -179,8 +182,8 @@ SPEF at each corner, the final netlist, the constraints of each mode) into
 sha256. `make model` runs the protocol models, `make sim` the testbench in
 the four-state simulator, `make review` the review bench, and
 `make layout-checks-bad`, `make netsim-faults-LEVEL`, `make layers-bad`,
-`make spares-bad` and `make respin-gates-bad` show the own checks failing on
-bad inputs.
+`make spares-bad`, `make respin-gates-bad` and `make equivalence-bad` show
+the own checks failing on bad inputs.
 
 The project needs the machine's sign-off command `signoff` (only its SIGNOFF
 PASS is a sign-off), the synthesis, layout, simulation and equivalence tools

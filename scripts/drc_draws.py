@@ -5,7 +5,6 @@ import json
 import math
 import pathlib
 import re
-import statistics
 import sys
 
 import klayout.db as db
@@ -30,20 +29,22 @@ def draw(folder):
         raise ValueError(f"{folder}: no note gives the windows of the draw")
     drawn, total = int(match.group(1)), int(match.group(2))
 
-    # A window's layout keeps some layers whole along one axis, so each
-    # axis takes the median centre of the layers clipped along it; the
-    # window is named by its column and row on the 10 um grid
+    # A window's layout keeps some layers whole along one axis, and cell
+    # layers stop where the rows end, so each axis takes the centre of the
+    # span of the layers clipped along it. The window is named by its column
+    # and row of the die's grid of windows of 10 um or a little less.
     windows = []
     for path in sorted((folder / "drc").glob("window*.gds"), key=lambda p: int(re.sub(r"\D", "", p.stem))):
         layout = db.Layout()
         layout.read(str(path))
         top = layout.top_cell()
         extents = [top.dbbox_per_layer(layer) for layer in layout.layer_indexes()]
-        across = [box.center().x for box in extents if not box.empty() and box.width() < 1.5 * WINDOW_UM]
-        up = [box.center().y for box in extents if not box.empty() and box.height() < 1.5 * WINDOW_UM]
+        across = [box for box in extents if not box.empty() and box.width() < 1.5 * WINDOW_UM]
+        up = [box for box in extents if not box.empty() and box.height() < 1.5 * WINDOW_UM]
         if not across or not up:
             raise ValueError(f"{path}: no layer is clipped to the window")
-        box_x, box_y = statistics.median(across), statistics.median(up)
+        box_x = (min(box.left for box in across) + max(box.right for box in across)) / 2
+        box_y = (min(box.bottom for box in up) + max(box.top for box in up)) / 2
         die = top.dbbox()
         columns, rows = math.ceil(die.width() / WINDOW_UM - 1e-6), math.ceil(die.height() / WINDOW_UM - 1e-6)
         windows.append((int(box_x // (die.width() / columns)), int(box_y // (die.height() / rows))))

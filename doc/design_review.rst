@@ -274,3 +274,69 @@ class names the run record or test that decided it.
      - one comment of the timing session script
      - the comment speaks of the router session
      - ``grep`` over the repository outside ``tools/``
+
+Release review findings
+-----------------------
+
+Release 1.0 was rebuilt from a clean checkout and its hand-off read as chip
+integration receives it. Revision A's layout stays as it was; each finding
+names the run record or test that answers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - cause found
+     - fix
+     - run or test
+   * - revision B's top views describe revision A's slice
+     - every top session took the slice views from the base slice's
+       folder, so the respin top's ECO stage and its Liberty views read
+       revision A's slice
+     - a session may name its slice views; revision B's top stage, views
+       and reports read revision B's; its DEF, netlist and GDS layers are
+       unchanged, its Liberty moves by 0.2 ps at most, and ``quad_ready``'s
+       arcs by 0.01 ps against revision A's at every corner
+     - run 024; ``make views-compare``
+   * - final netlists not proven equal to their RTL
+     - the sign-off command's own equivalence leaves some compare points to
+       random cycles (slice 385 of 25,561, top 4 of 53,882), and CI proves
+       only the slice's placed netlist
+     - the equivalence checker proves every final netlist of both revisions
+       against its own RTL, each a step of ``make signoff``, every compare
+       point proven
+     - run 024; ``make equivalence-LEVEL``, ``make equivalence-bad``
+   * - what the DRC covered
+     - the sign-off's DRC checks a draw of the die's 10 um windows, 36 of
+       the slice's 176 and 227 of the top's 1,134, which the README did not
+       say
+     - five further draws a level on revision B's masks, each with its own
+       seed, windows and markers listed
+     - run 024; ``make drc-draws``, ``make drc-draws-bad``
+   * - release bars not applied
+     - release 1.0 was signed by ordinary runs
+     - ``make signoff`` runs the sign-off command with its release bars,
+       which hold the main figures to ``runs/signoff.csv``; the command
+       refuses ``--record`` in a release run, so recording is a run of its
+       own (``RECORD=1``)
+     - run 024
+   * - stale figures in the hand-off documents
+     - the integration notes kept the power and IR figures of an earlier
+       grid
+     - README, specification results and integration notes brought to the
+       release run, each naming its run
+     - run 024
+   * - hold buffers at setup-critical D pins
+     - the route stage's hold repair padded endpoints that already met its
+       margin; 20 of the 22 chains at the 50 worst setup endpoints serve no
+       check that sign-off times
+     - listed for a next layout (revision A does not change): drop such
+       chains, or delay the configuration bit's own branch, giving back up
+       to 133 ps of setup a path
+     - run 023; ``make timing-reports``, ``make hold-insertion``
+   * - clock tree depth
+     - 9 to 13 buffers to the top's registers, 395.8 to 456.9 ps at SS;
+       the flat 5% derate costs a typical path about 22 ps
+     - listed; launch and capture under one branch would give back about
+       17 ps on the paths that share only the root buffer
+     - run 023; ``make timing-reports``

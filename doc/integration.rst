@@ -128,9 +128,9 @@ Clocks
      - mean 173 ps (165 to 179 ps)
      - mean 137 ps (131 to 144 ps)
 
-The figures are from the final layouts of revision A (run 019), flat across
-both levels for the top, on the sign-off command's extraction
-(``make clock-report`` at the three corners). The respin moves no clock net
+The figures are from the final layouts of revision A in the release run
+(run 024, as in run 019), flat across both levels for the top, on the
+sign-off command's extraction (``make clock-report`` at the three corners). The respin moves no clock net
 and no clock cell; it hangs its two new flops on existing ``clk`` leaves.
 
 Resets
@@ -268,7 +268,9 @@ folder of its own under ``build/handoff``: ``rop_slice``, ``rop_top``,
 
 The kit's extraction rules have one corner, so the three SPEF files of a
 revision A level hold the same extraction. The top's views time each slice by
-its Liberty view.
+the Liberty view of the same revision's slice. Revision B's top Liberty
+differs from revision A's by 2.9 ps at most on any arc at SS, and by 0.01 ps
+on ``quad_ready`` at every corner (run 024).
 
 Two checks hold revision B to the respin's rules, and each fails when a rule
 is broken:
@@ -291,9 +293,14 @@ Estimates
   timing is an estimate.
 * The memories have no layout. Their cells are empty in the GDS and must be
   replaced by the real macros' layouts, which must match the abstracts.
-* Power is 84.5 mW for a slice and 404.5 mW for the top with its four slices,
-  at the typical corner under the bench's workload. Each memory is counted as
-  4 mW, and glitch power is left out.
+* Power is 84.6 mW for a slice and 409.3 mW for the top with its four slices,
+  at the typical corner under the bench's workload (run 024, both
+  revisions). Each memory is counted as 4 mW, and glitch power is left out.
 * The static drop rests on the same 4 mW a memory and on the bump model above.
-  The slice meets its 1.0%, and the top reads 2.36% on VDD and 2.72% on VSS
-  against its 2.0%, an open item of the sign-off.
+  The slice reads 0.80% against its 1.0%, and the top 1.50% on VDD and 1.46%
+  on VSS against its 2.0% (run 024, both revisions).
+* The sign-off's DRC runs the deck on a draw of each die's windows of about
+  10 um (36 of the slice's 176, 227 of the top's 1,134). Revision B, the
+  masks that ship, was checked in five further draws a level, with no
+  marker outside the rules that stock blocks break; run 024 lists the
+  windows that no draw reached.

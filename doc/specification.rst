@@ -1150,6 +1150,9 @@ counted as 32 for each fill beat plus the enabled bytes of each write beat.
 Quads that need a new blend state follow its write response by 16 cycles,
 more than the design needs.
 
+The figures below come from the release run (run 024) on the final
+layouts and their RTL.
+
 .. table:: Results on the current RTL
 
    ======================================  ===========================  =============================================
@@ -1166,8 +1169,10 @@ more than the design needs.
    line and branch coverage, top's runs    ``signoff``, coverage only   99.1% and 98.2%, one unreachable default excluded
    bench's reference against the vectors   ``make reference``           344 cases agree
    slice's placed netlist against its RTL  ``make equivalence``         equivalent (one NAND2 made a NOR2 is caught)
+   final netlists against their RTL        ``make equivalence-LEVEL``   all four equivalent, every point proven
+   DRC, further draws on revision B        ``make drc-draws``           five a level, no marker beyond stock rules
    early sign-off, both levels             ``make early``               pass (placed slice; top with slice views)
-   clean-copy continuous integration       ``.ci/run``                  9 steps pass in about 15 minutes
+   clean-copy continuous integration       ``.ci/run``                  9 steps pass in about 15 minutes (922 s)
    ======================================  ===========================  =============================================
 
 Of the first draw's survivors, the metadata tag bit, the LRU eligibility
@@ -1218,3 +1223,8 @@ Open items
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after
   ``rst_n``; released together, no four-state simulation can give the
   divider a known phase.
+* Thirteen reads in the encoder (grant, buffer, tiles and pack units) index
+  arrays of 3, 5 or 15 entries by pointers that the RTL does not keep in
+  range by construction, so an out-of-range read gives x in simulation and
+  any value in the netlist. The top's equivalence proof takes such an x as
+  any value (run 024); that every pointer stays in range is not proven.

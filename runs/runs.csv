@@ -32,3 +32,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 019_final_base,rop_top,6_final,48.5,0,9.7,0,0,77264,0.705 of core,sign-off figures; SIGNOFF PASS
 022_respin,rop_slice_respin,6_final,39.1,0,13.5,0,0,8214,0.557 of core,revision B: 7 spare gates; SIGNOFF PASS
 022_respin,rop_top_respin,6_final,48.5,0,9.7,0,0,77264,0.705 of core,revision B: 24 spare gates; SIGNOFF PASS
+024_release_1_0_1,rop_slice,6_final,41.5,0,13.4,0,0,8214,0.557 of core,release 1.0.1 (bddaa49): SIGNOFF PASS under the release bars
+024_release_1_0_1,rop_top,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (bddaa49): SIGNOFF PASS under the release bars
+024_release_1_0_1,rop_slice_respin,6_final,39.1,0,13.5,0,0,8214,0.557 of core,release 1.0.1 (bddaa49): SIGNOFF PASS under the release bars
+024_release_1_0_1,rop_top_respin,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (bddaa49): top rebuilt on revision B's slice views; SIGNOFF PASS under the release bars

@@ -527,7 +527,8 @@ $(foreach level,$(LEVELS),drc-draws-$(level)_respin): drc-draws-%: $(BUILD)/%/pn
 	    echo "drc draw: $* seed $$seed FAILED: $$(tail -n 1 $(DRC_DRAWS)/$*/seed$$seed.log)"; failed=1; \
 	  fi; \
 	done; \
-	$(PYTHON_EXE) scripts/drc_draws.py --output $(DRC_DRAWS)/$*/summary.txt $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$*/seed$(seed)) || failed=1; \
+	$(PYTHON_EXE) scripts/drc_draws.py --output $(DRC_DRAWS)/$*/summary.txt --def $(BUILD)/$*/pnr/6_final.def --lef $(MACRO_LEFS_$*) -- \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$*/seed$(seed)) || failed=1; \
 	exit $$failed
 
 # The summary fails on a draw whose report counts a marker

@@ -61,6 +61,8 @@ def draw(folder):
             raise ValueError(f"{folder}: unparsed marker line '{line}'")
         rules[fields[0]] += 1
     return {
+        "die": (die.width(), die.height()),
+        "grid": (columns, rows),
         "status": drc["status"],
         "windows": windows,
         "total": total,
@@ -71,10 +73,51 @@ def draw(folder):
     }
 
 
+# WINDOWS BY WHAT LIES UNDER THEM
+def macros(def_path, lef_paths):
+    """Rectangles (master, x0, y0, x1, y1) in um of the DEF's components whose master has a size in the LEFs."""
+    sizes = {}
+    for lef in lef_paths:
+        master = None
+        for line in pathlib.Path(lef).read_text().splitlines():
+            match = re.match(r"\s*MACRO\s+(\S+)", line)
+            if match:
+                master = match.group(1)
+            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if match and master:
+                sizes[master] = (float(match.group(1)), float(match.group(2)))
+    text = pathlib.Path(def_path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = []
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text):
+        master = match.group(2)
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if match.group(5) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = int(match.group(3)) / units, int(match.group(4)) / units
+        found.append((master, x, y, x + width, y + height))
+    if not found:
+        raise ValueError(f"{def_path}: no component of the LEFs' macros is placed")
+    return found
+
+
+def window_kind(column, row, die, grid, rectangles):
+    x0, y0 = column * die[0] / grid[0], row * die[1] / grid[1]
+    x1, y1 = x0 + die[0] / grid[0], y0 + die[1] / grid[1]
+    for master, left, bottom, right, top in rectangles:
+        if x0 < right and left < x1 and y0 < top and bottom < y1:
+            return master
+    return "standard cells and wires only"
+
+
 # ALL DRAWS
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--def", dest="def_path", help="the level's DEF, to sort windows by the macros under them")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEFs that give the macros' sizes")
     parser.add_argument("folders", nargs="+", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -86,6 +129,7 @@ def main():
     for folder in args.folders:
         result = draw(folder)
         total = result["total"]
+        die, grid = result["die"], result["grid"]
         if len(set(result["windows"])) != len(result["windows"]):
             raise ValueError(f"{folder}: two windows of the draw fall on one grid square")
         new = set(result["windows"]) - covered
@@ -98,6 +142,11 @@ def main():
                      + (f", failed items {' '.join(result['failed'])}" if result["failed"] else ""))
         lines.append("  windows (column,row): " + " ".join(f"{column},{row}" for column, row in sorted(result["windows"])))
     lines.append("stock markers by rule, all draws: " + ", ".join(f"{rule} {count}" for rule, count in sorted(all_rules.items())))
+    if args.def_path:
+        rectangles = macros(args.def_path, args.lef)
+        kinds = collections.Counter(window_kind(c, r, die, grid, rectangles) for c in range(grid[0]) for r in range(grid[1]))
+        reached = collections.Counter(window_kind(c, r, die, grid, rectangles) for c, r in covered)
+        lines.append("windows reached by kind: " + ", ".join(f"{kind} {reached[kind]} of {count}" for kind, count in sorted(kinds.items())))
     lines.append(f"{'FAIL' if failed else 'PASS'} drc draws: {len(args.folders)} draws, {len(covered)} of {total} windows checked at least once")
     pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
     print("\n".join(line for line in lines if not line.startswith("  windows")))

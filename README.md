@@ -12,39 +12,47 @@ flag in `STATUS`).
 
 ![Routed rop_top](doc/images/rop_top_routed.png)
 
-Both revisions are **signed off**: the whole sign-off runs of `rop_slice`,
-`rop_top`, `rop_slice_respin` and `rop_top_respin` end SIGNOFF PASS with an
-empty pending list, and every one of the project's own checks passes on the
-same layouts (Building and testing lists them).
+Both revisions are **signed off** under the sign-off command's release
+bars: the whole runs of `rop_slice`, `rop_top`, `rop_slice_respin` and
+`rop_top_respin` with `--release` end SIGNOFF PASS with an empty pending list
+and the main figures within 2% of `runs/signoff.csv`, every final netlist is
+proven equal to its own RTL, and every one of the project's own checks passes
+on the same layouts (Building and testing lists them).
 
-Release 1.0 is the commit whose figures this README gives: the RTL and flow
-of f604885 (later commits change documents and records only), with the whole sign-off runs recorded in `runs/signoff.csv`
-(runs 019 and 022). The RTL was frozen at b1f572a; three later changes each
-had a failing check as its reason (the divider's state after reset and the
-gate on two control events, run 020; the metadata fetch ahead, run 021) and
-the specification states them.
+Release 1.0.1 is the commit whose figures this README gives (run 024). One
+`make signoff` ran from a clean checkout of bddaa49 with an empty build
+folder, on 8 threads: 22 of its 23 steps passed in 2 h 10 min. The 23rd,
+revision B's top sign-off run, was stopped by the machine running out of
+memory (DRC draws ran beside it) and passed when run again on the same
+build, with fewer draws beside it, in 55 minutes; the run takes 2 h 54 min
+with it. The four final-netlist proofs joined `make signoff` at 4209a61 and
+passed on that build. The RTL was frozen at b1f572a; three later changes
+each had a failing check as its reason (runs 020 and 021), and revision A's
+layout has not changed since release 1.0 (run 019).
 
 ## Targets and results
 
-Revision A unless the row says otherwise. Figures come from the whole
-sign-off runs of run 019 (revision A) and run 022 (revision B) and from the
-project's own checks of the same layouts.
+Revision A unless the row says otherwise. Figures come from the release
+run 024 (the four sign-off runs under the release bars and the project's own
+checks of the same layouts); where the row names another run, the figure
+comes from it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `rop_slice` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | whole run, run 019 |
-| `rop_top` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | whole run, run 019 |
-| `rop_slice_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | whole run, run 022 |
-| `rop_top_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed | whole run, run 022 |
+| `rop_slice` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 29 checks passed | run 024 |
+| `rop_top` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 30 checks passed | run 024 |
+| `rop_slice_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 30 checks passed | run 024 |
+| `rop_top_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 31 checks passed | run 024 |
 | setup slack, every mode and corner | met | slice +41.5 ps, top +48.5 ps (slow corner, func); revision B slice +39.1 ps, top +48.5 ps | sign-off runs |
 | hold slack, every mode and corner | met | slice +13.4 ps, top +9.7 ps (fast corner, func and shift); revision B slice +13.5 ps, top +9.7 ps | sign-off runs |
 | flat timing across both levels, func and shift, slow and fast | met | func: setup +37.98 ps (slow), hold +9.76 ps (fast); shift: hold +35.68 ps (slow), +9.76 ps (fast); revision B the same four figures | `make layout-checks`, `make layout-checks-respin` |
-| clock balance, flat at SS | port registers within 50 ps of the mean | `clk` 384.5 to 445.5 ps (mean 404.5), `ctl_clk` registers mean 397.7 ps against the top's `clk` registers' 400.2 ps; worst port register 39.4 ps from the mean | `make clock-report`, sign-off clocks |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.80% and 0.80%; top 1.49% (VDD) and 1.46% (VSS); revision B slice 0.80%, top 1.49% and 1.46% | sign-off runs |
-| power at the workload (typical corner) | recorded | slice 84.6 mW; top with its four slices 409.2 mW | sign-off power check |
-| router violations, DRC, LVS | none; no class of error beyond a stock block's | both levels of both revisions: routing (no marker), DRC and LVS pass | sign-off runs |
+| final netlists equal to their RTL | proven | all four (both levels, both revisions, each against its own RTL): 1,709 of 1,709 compare points at the slice, 2,967 of 2,967 at the top (slice a box) | `make equivalence-LEVEL` |
+| clock balance, flat at SS | port registers within 50 ps of the mean | `clk` 384.5 to 445.5 ps (mean 404.5), `ctl_clk` registers mean 397.7 ps against the top's `clk` registers' 400.2 ps; worst port register 39.6 ps from the mean | `make clock-report`, sign-off clocks |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.80% and 0.80%; top 1.50% (VDD) and 1.46% (VSS); revision B slice 0.80%, top 1.50% and 1.46% | sign-off runs |
+| power at the workload (typical corner) | recorded | slice 84.6 mW; top with its four slices 409.3 mW | sign-off power check |
+| router violations, DRC, LVS | none; no class of error beyond a stock block's | both levels of both revisions: routing (no marker), DRC and LVS pass; the DRC checks a draw of windows (36 of the slice's 176, 227 of the top's 1,134), and further draws on revision B found no marker outside the stock classes (130 of the slice's windows and 536 of the top's checked at least once) | sign-off runs, `make drc-draws` |
 | hit throughput per lane | at least 0.98 | 1.000 (4.000 pixels a clock a slice) | bench `test=workload` |
-| L2 traffic, both directions, incompressible tiles | at least 60.8 bytes a clock | 62.42, the lowest of four windows at 8, 16, 24 and 29 cycles of L2 round trip (62.70, 62.84, 62.69, 62.42) | bench `test=workload` |
+| L2 traffic, both directions, incompressible tiles | at least 60.8 bytes a clock | 62.42, the lowest of four windows at 8, 16, 24 and 29 cycles of L2 round trip (62.70, 62.84, 62.69, 62.42; run 021) | bench `test=workload` |
 | hit path, quad port to tile-cache write | at most 8 cycles | 7 | slice assertion, every hit in every run |
 | fill path, north port to first row written | at most 9 cycles | 9 (slice 0) to 6 (slice 3) | memory-side assertion, every fill |
 | `rop_slice` size | about 27,000 cells (at most 81,000 by sign-off) | 29,976, `BLEND_LANES` = 4 | sign-off size check |
@@ -54,50 +62,78 @@ project's own checks of the same layouts.
 | top outline | about 2.5:1, channels at most 10 um, at most 111,259 um2 | 536.544 x 207.36 um (2.59), 111,258 um2; channels 9.72 to 9.94 um | sign-off goal, routed floorplan check |
 | spare cells | about 2%, one of each logic kind in every 20 um square | revision A: slice 40 squares, top 167 squares, all whole; revision B leaves every square a spare of each kind | `make routedcheck-LEVEL`, `make spares-LEVEL`, `make spares-LEVEL_respin` |
 | metal-only respin | within 30 gates a change; layers through M1 identical | Change 1: 7 gates; Change 2: 24 gates (2 spare flops); GDS layers through M1 identical at both levels, V1 to M6 (slice) and V1 to M7 (top) changed | `make respin-gates`, `make layers-LEVEL`, sign-off frozen |
+| revision B's views | the slice that revision B contains | revision B's top stage and views read revision B's slice views; `quad_ready`'s arcs 0.01 ps from revision A's at every corner, any arc of the top at most 2.88 ps (SS) | `make views-compare` |
 | scan chains | eight a level, joined through the slices | every chain shifts end to end in both revisions' final netlists: 1,013 or 1,014 flops a slice, 6,207 to 6,211 at the top | `make scan-shift-LEVEL`, `make respin-scan` |
 | control outputs after reset, four-state | none unknown | all known from the first cycle, from an all-unknown start, both levels and both revisions | `make xcheck-LEVEL`, `make respin-xcheck` |
 | testbench | every run passes | 12 of 12 (top), 10 of 10 (slice list) in Verilator and in the four-state simulator with the same cycle counts; on the netlists from four random starts every run passes; revision B 12 and 11 runs | sign-off runs, `make sim` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 16 of 20, slice 28 of 30 and 20 of 20 | sign-off runs |
 | line and branch coverage | 90% | slice 99.5% and 99.5%; top 99.1% and 98.2% | sign-off coverage check, in CI |
-| hold buffers | cut at their cause | top 9,585 to 5,620 (464 um2, 0.53 uW at TT), slice 1,347 to 1,285 | run 015 |
+| hold buffers | cut at their cause | top 9,585 to 5,620 (464 um2, 0.53 uW at TT), slice 1,347 to 1,285 (run 015); 20 of the 22 chains at the 50 worst setup endpoints serve no check that sign-off times (run 023) | runs 015 and 023 |
 
 ## Status
 
 Revision A is **signed off**: the whole runs of `rop_slice` and `rop_top` end
-SIGNOFF PASS, every own check passes on the same layouts, and
-`signoff/pending` is empty. Revision B is **signed off** too: both
-respin levels end SIGNOFF PASS, and its own checks pass.
+SIGNOFF PASS under the release bars, every own check passes on the same
+layouts, and `signoff/pending` is empty. Revision B is **signed off** too:
+both respin levels end SIGNOFF PASS under the release bars, and its own
+checks pass.
 
-Closed in this release (each with its run record in `runs/`):
+Closed in release 1.0.1 (run 024, unless another is named):
 
-* The control clock's branch balanced against `clk`'s leaves on the extracted
-  wires (run 017): the divider's gate and the `ctl_phase` register move along
-  `clk`'s tree and the gate takes the size that lands its registers on the
-  mean; the flat means read 397.7 and 400.2 ps at SS. Hold in shift passes
-  (+9.76 ps flat at FF), and so does every port register's skew.
-* The test-mode reset count on the netlists (run 020): the sign-off
-  simulator evaluated the synchronizer bypass's `rst_n & scan_mode` only at
-  time 0; the bench now drives the reset and mode inputs from module
-  variables. The divider's phase is set as the core reset ends, so the
-  four-state reset check starts every register unknown and forces nothing.
-* Static IR drop (run 018): M7 straps every 2.7 um and M8 and M9 straps of
-  2 um every 6 um took the drop into the slices from 2.72% to 1.46%, with the
-  bump model unchanged (drop maps in `doc/images/`).
-* Hold buffers (run 015): the constraints are read again once the wires are
-  annotated, so port budgets count from the register that sign-off picks,
-  and chains are walked leaf by leaf in falling clock arrival; the top's hold
-  buffers fell from 9,585 to 5,620.
-* L2 bandwidth over the round trips that the specification allows (run
-  021): the metadata cache fetches each new sector ahead on the
-  distributor's hint; the workload reports the lowest of four windows,
-  62.42 bytes a clock.
-* One traffic in both simulators (run 021), spares locked on legal sites in
-  their squares (run 016), coverage in CI, and tool names kept in `tools/`.
-* Revision B (run 022): both changes made through spares on the closed base,
-  with the gate count, layer comparison, spare report and hand-off views.
+* Revision B's top is built and timed with revision B's slice views: a
+  session may name its slice views, and the respin top's ECO stage, reports
+  and hand-off views read revision B's. Its DEF, netlist and GDS layers are
+  as before; its Liberty is compared with revision A's arc by arc at each
+  corner (`make views-compare`).
+* Every final netlist of both levels and revisions is proven equal to its
+  own RTL by the equivalence checker, a step of `make signoff`. The sign-off
+  command proves each final netlist equal to the synthesized one in full,
+  but leaves compare points of the synthesized netlist against the RTL to
+  20,000 random cycles: 385 of 25,561 in the slice (the blend lanes' product
+  registers) in both revisions, and 4 of 53,882 at the top
+  (`u_encoder.u_pack.s2_data[100]` to `[103]`; revision B 3 of 53,886). The
+  checker's proofs cover them.
+* The DRC's sampling is stated here and in the integration notes, and
+  `make drc-draws` ran five further draws a level on revision B.
+* `make signoff` applies the release bars. The sign-off command refuses
+  `--record` in a release run, so recording is a run of its own
+  (`make signoff RECORD=1`); the record of runs 019 and 022 stands, and the
+  release runs met it.
+* The hand-off documents carry the release run's figures.
+* The hold chains at the top's setup-critical D pins and the clock tree's
+  depth are measured and explained (run 023, `make timing-reports`).
 
 Listed weaknesses and items not covered:
 
+* Hold chains at setup-critical D pins (run 023): of the 50 worst setup
+  endpoints of the top, 22 end in a chain of hold buffers at the D pin (88
+  cells, 2.50 ns at SS), serving only that pin's check from a
+  configuration register; 20 of them are not needed by any check that
+  sign-off times. The worst setup path, into `u_meta_cache.c_base[14]`,
+  carries 99.6 ps of them, `bs_ctrl[13]` 132.9 ps. The route stage's hold
+  repair padded endpoints that already met its margin. Revision A keeps them;
+  a next layout would drop such chains or delay the configuration bit's own
+  branch.
+* Clock depth (run 023): the top's registers sit 9 to 13 buffers deep,
+  395.8 to 456.9 ps at SS (61.1 ps apart); the flat 5% derate costs a
+  typical path about 22 ps, and 36.7 ps on paths that share only the root
+  buffer.
+* The top's equivalence proof lets an x of the RTL take any value: thirteen
+  reads in the encoder can pass the end of an array of 3, 5 or 15 entries,
+  and the RTL does not keep their pointers in range by construction. The
+  proofs list `clk` alone as a clock (`ctl_clk` is made inside the top),
+  hold the scan controls at 0, and check no clock crossing.
+* The DRC covers sampled windows, and the draws favour windows with
+  standard cells: over the release run's draw and ten further draws of
+  revision B's slice, 46 of its 176 windows were checked by none (40 of
+  them over the register files); over seven draws of the top, 598 of its
+  1,134 (508 over the slices, whose inside the slice's draws cover, 16 over
+  the memories and 74 of the top's own cells).
+* The release run's revision B top sign-off was stopped by the machine
+  running out of memory, with DRC draws running beside it, and passed when
+  run again on the same build. The four final-netlist proofs were added to
+  `make signoff` after the release run had started and ran on its build, so
+  no single `make signoff` has yet run every step of the release commit.
 * Revision B's frozen tables name, beside the change's own nets, one base
   net a level (`_31348_` in the slice, `net44946` at the top) that gives a
   pin to the change and loses the via on it. The sign-off command counts
@@ -106,8 +142,6 @@ Listed weaknesses and items not covered:
 * Revision B's flag takes its clear two `clk` cycles after the control write
   changes it, and revision B's constraints give that path two cycles; an
   assertion in the patched status unit holds the premise.
-* The respin top's ECO stage and its hand-off Liberty views are timed with
-  revision A's slice views; its sign-off run uses revision B's.
 * The top's four-state reset check releases `ctl_rst_n` eight cycles after
   `rst_n`: released together, no four-state simulation can give the divider
   a known phase. In silicon the phase is set whenever `ctl_rst_n` rises in
@@ -174,7 +208,15 @@ the equivalence proof of each level's final netlist of both revisions against
 its own RTL (`make equivalence-LEVEL`, with LEVEL one of `rop_slice`,
 `rop_top`, `rop_slice_respin` and `rop_top_respin`), the layer comparison of
 each level's GDS between the revisions, and the spare-placement report of
-each level and revision. About three hours on 8 threads.
+each level and revision. The sign-off runs apply the release bars;
+`make signoff RECORD=1` records their figures in `runs/signoff.csv` instead.
+About three hours on 8 threads with the machine to itself (run 024), most
+of it in the four sign-off runs.
+
+`make drc-draws` runs five further draws of the sign-off's DRC windows on
+each level of revision B, each in its own folder, and lists every draw's
+windows and markers (about 10 minutes a draw for the slice and an hour for
+the top on 8 threads).
 
 `make handoff` packs each level and revision (GDS, DEF, LEF, Liberty and
 SPEF at each corner, the final netlist, the constraints of each mode) into

@@ -211,7 +211,8 @@ each level's GDS between the revisions, and the spare-placement report of
 each level and revision. The sign-off runs apply the release bars;
 `make signoff RECORD=1` records their figures in `runs/signoff.csv` instead.
 About three hours on 8 threads with the machine to itself (run 024), most
-of it in the four sign-off runs.
+of it in the four sign-off runs. A top's sign-off run holds up to about
+17 GB, so run nothing large beside it on a 48 GB machine.
 
 `make drc-draws` runs five further draws of the sign-off's DRC windows on
 each level of revision B, each in its own folder, and lists every draw's

@@ -123,6 +123,7 @@ package rop_tb_env;
   class rop_tb_l2_state;
     int     latency = 8;                    // cycles from a read request on the port to its first beat, 1 or more
     bit     hold_writes = 1'b0;             // withhold write credits
+    int     release_writes = 0;             // write credits still granted while held, one a cycle
     bit     hold_reads = 1'b0;              // withhold read credits
     bit     whole_read_credits = 1'b0;      // start a read only when every fill credit it needs is held
     int     release_cycles = 16;            // first credits this many cycles after rst_n rises

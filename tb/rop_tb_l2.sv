@@ -237,9 +237,11 @@ module rop_tb_l2 (
         rd_credit_next = 1'b1;
         owed_read_credits--;
       end
-      if (owed_write_credits > 0 && !state.hold_writes) begin
+      if (owed_write_credits > 0 && (!state.hold_writes || state.release_writes > 0)) begin
         wr_credit_next = 1'b1;
         owed_write_credits--;
+        if (state.hold_writes)
+          state.release_writes--;
       end
       if (block_read_credits + owed_read_credits + outstanding_reads() + (rd_credit_next ? 1 : 0) > state.credit_limit)
         fail("model holds more read credits than its limit");

@@ -1446,6 +1446,126 @@ package rop_tb_seq;
       finish_checks();
     endtask
 
+    // METADATA CACHE UNDER WRITE TRAFFIC
+    // Metadata sectors are first read one at a time, so that each is probed and installed in full.
+    // The sectors of surface 0's tile indices 0 to 63 fill sets 0 to 63. Slice 0's tile B lies
+    // 1,024 tiles further on, so its sector's words fill sets 72 to 79 with a tag of their own.
+    // No word is ever evicted.
+    localparam logic [23:0] PROBE_TILE_A = 24'd0;
+    localparam logic [23:0] PROBE_TILE_B = 24'd1312;
+
+    task warm_sectors();
+      report.phase = "metadata warm";
+      for (int sector = 0; sector < 8; sector++) begin
+        for (int index = 8 * sector; index < 8 * sector + 8; index++)
+          for (int s = 1; s < 4; s++) begin
+            sb.prepare(0, slice_tile(s, index), KIND_MIXED);
+            stim.push_lane(random_lane(0, slice_tile(s, index)));
+          end
+        if (sector == 0) begin
+          sb.prepare(0, PROBE_TILE_A, KIND_MIXED);
+          stim.push_lane(random_lane(0, PROBE_TILE_A));
+        end
+        wait_idle();
+      end
+      sb.prepare(0, PROBE_TILE_B, KIND_MIXED);
+      stim.push_lane(random_lane(0, PROBE_TILE_B));
+      wait_idle();
+    endtask
+
+    // PROBES BESIDE UPDATES
+    // Slice 0 hits tiles A and B in turn, so that each of its quads names a hint and a probe
+    // follows nearly every cycle. Slices 1 to 3 miss on indices 0 to 31 again, and their dirty
+    // victims, indices 32 to 63, bring metadata updates. Every word is cached, so every probe,
+    // lookup and update hits, and no metadata sector may be read.
+    task probes_beside_updates();
+      int  meta_reads;
+      int  writes_before;
+      bit  watching;
+      report.phase = "probes beside updates";
+      meta_reads = 0;
+      writes_before = sb.tile_writes;
+      watching = 1'b1;
+      fork
+        while (watching) begin
+          @(negedge vif.clk);
+          if (vif.l2_rd_valid === 1'b1 && sb.meta_owner.exists(vif.l2_rd_addr[31:5])) begin
+            meta_reads++;
+            if (meta_reads <= 3)
+              report.fail($sformatf("metadata sector %h read again, though all its words are cached", vif.l2_rd_addr));
+          end
+        end
+      join_none
+      for (int index = 0; index < 32; index++) begin
+        for (int s = 1; s < 4; s++)
+          stim.push_lane(random_lane(0, slice_tile(s, index), 32'hFFFF_FFFF, 85));
+        stim.push_pending();
+        for (int k = 0; k < 12; k++)
+          stim.push_lane(random_lane(0, k % 2 == 0 ? PROBE_TILE_A : PROBE_TILE_B, 32'hFFFF_FFFF, 85));
+      end
+      wait_idle();
+      watching = 1'b0;
+      report.note($sformatf("%0d tiles written back beside the probes, %0d metadata reads", sb.tile_writes - writes_before,
+                            meta_reads));
+      if (sb.tile_writes - writes_before < 64)
+        report.fail("fewer than 64 dirty victims written back beside the probes, so few updates met them");
+    endtask
+
+    // METADATA WRITE-BACKS HELD
+    // A flush with every metadata word dirty. Once the first metadata write-back has been sent,
+    // write credits are withheld and then granted one every 12 cycles, so that both write-back
+    // entries wait most of the time, in either order. Each word must reach its own sector.
+    task held_write_backs();
+      int  meta_writes;
+      int  trickled;
+      bit  watching;
+      report.phase = "metadata write-backs held";
+      meta_writes = 0;
+      trickled = 0;
+      watching = 1'b1;
+      axi_write(ADDR_CONTROL, 32'h1);
+      fork
+        begin
+          while (watching && meta_writes == 0) begin
+            @(negedge vif.clk);
+            if (vif.l2_wr_valid === 1'b1 && sb.meta_owner.exists(vif.l2_wr_addr[31:5]))
+              meta_writes++;
+          end
+          l2.hold_writes = 1'b1;
+          while (watching) begin
+            repeat (12)
+              @(negedge vif.clk);
+            if (!watching)
+              break;
+            l2.release_writes++;
+            trickled++;
+          end
+        end
+      join_none
+      wait_flush_done();
+      watching = 1'b0;
+      l2.hold_writes = 1'b0;
+      l2.release_writes = 0;
+      report.note($sformatf("%0d write credits granted one at a time during the metadata flush", trickled));
+      if (trickled < 32)
+        report.fail("the metadata flush ended before the write credits ran short, so the case was not reached");
+      sb.check_memory();
+    endtask
+
+    task test_metadata();
+      watchdog_cycles = 40000;
+      l2.latency = 8;
+      start_run();
+      report.phase = "setup";
+      program_layout();
+      write_state(0, state_replace(0), 32'h0);
+      settle_states();
+      warm_sectors();
+      probes_beside_updates();
+      held_write_backs();
+      finish_checks();
+    endtask
+
     // FILL ROWS AGAINST STEADY HITS
     // Hits stream to every slice while fills arrive at the earliest beat the L2 rules allow, to one
     // slice at a time and then to all four. A quad write that a fill row displaces on a bank's write
@@ -1990,6 +2110,7 @@ package rop_tb_seq;
         "surfaces":   test_surfaces();
         "core_reset": test_core_reset();
         "ctl_reset":  test_ctl_reset();
+        "metadata":   test_metadata();
         "codec":      test_codec();
         "regs":       test_regs();
         "random":     test_random();

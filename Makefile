@@ -597,6 +597,33 @@ sim:
 	done; \
 	exit $$failed
 
+# The metadata run on two broken metadata caches, each an edit of a copy of
+# its RTL: the write-back queue's second entry loaded whenever it is the
+# tail, and probes issued while a write waits in stages A and B. The run
+# must fail in the phase that covers each.
+METADATA_BAD := $(BUILD)/metadata_bad
+
+.PHONY: metadata-bad
+metadata-bad:
+	@for case in 'queue|s/if (wb_push && wb_tail) begin/if (wb_tail) begin/|metadata write-backs held' \
+	             'probe|s/assign probe_go = !blocked && /assign probe_go = /|probes beside updates'; do \
+	  IFS='|' read -r name edit phase <<< "$$case"; \
+	  folder=$(METADATA_BAD)/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  sed "$$edit" rtl/top/rop_meta_cache.v > $$folder/rop_meta_cache.v; \
+	  if cmp -s rtl/top/rop_meta_cache.v $$folder/rop_meta_cache.v; then \
+	    echo "metadata-bad: the $$name edit matches nothing in rop_meta_cache.v"; exit 1; \
+	  fi; \
+	  printf '%s\n' $(filter-out rtl/top/rop_meta_cache.v,$(RTL_rop_top)) $$folder/rop_meta_cache.v \
+	    $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v) $(BENCH_FILES_rop_top) > $$folder/files.f; \
+	  $(call simulate,$$folder/files.f,$(BENCH_TOP_rop_top),+test=metadata +period_ns=1,$$folder/run.log,$$folder/cache) || true; \
+	  if [ "$$(tail -n 1 $$folder/run.log | cut -c 1-10)" != "BENCH FAIL" ] || ! grep -q "^ERROR cycle [0-9]* \[$$phase\]" $$folder/run.log; then \
+	    echo "bad input: the metadata run did not fail in phase '$$phase' with the $$name edit"; tail -n 3 $$folder/run.log; exit 1; \
+	  fi; \
+	  echo "bad input: the metadata run failed with the $$name edit, as it must:"; \
+	  grep -m 2 "^ERROR cycle" $$folder/run.log; \
+	done
+
 # PROTOCOL MODELS
 .PHONY: model
 model:

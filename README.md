@@ -226,8 +226,8 @@ sha256. `make model` runs the protocol models, `make sim` the testbench in
 the four-state simulator, `make review` the review bench, and
 `make layout-checks-bad`, `make netsim-faults-LEVEL`, `make layers-bad`,
 `make spares-bad`, `make respin-gates-bad`, `make equivalence-bad`,
-`make views-compare-bad`, `make drc-draws-bad` and `make timing-reports-bad`
-show the own checks failing on bad inputs. `make timing-reports` lists the
+`make views-compare-bad`, `make drc-draws-bad`, `make timing-reports-bad`
+and `make metadata-bad` show the own checks failing on bad inputs. `make timing-reports` lists the
 hold cells on the top's worst setup paths with the hold check each one
 serves, and the top's clock tree by region and unit with the derates' cost;
 `make hold-insertion` replays the route stage's repairs to show where those

@@ -597,7 +597,7 @@ sim:
 	done; \
 	exit $$failed
 
-# The metadata run on two broken metadata caches, each an edit of a copy of
+# The evict run on two broken metadata caches, each an edit of a copy of
 # its RTL: the write-back queue's second entry loaded whenever it is the
 # tail, and probes issued while a write waits in stages A and B. The run
 # must fail in the phase that covers each.
@@ -616,11 +616,11 @@ metadata-bad:
 	  fi; \
 	  printf '%s\n' $(filter-out rtl/top/rop_meta_cache.v,$(RTL_rop_top)) $$folder/rop_meta_cache.v \
 	    $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v) $(BENCH_FILES_rop_top) > $$folder/files.f; \
-	  $(call simulate,$$folder/files.f,$(BENCH_TOP_rop_top),+test=metadata +period_ns=1,$$folder/run.log,$$folder/cache) || true; \
+	  $(call simulate,$$folder/files.f,$(BENCH_TOP_rop_top),+test=evict +period_ns=1,$$folder/run.log,$$folder/cache) || true; \
 	  if [ "$$(tail -n 1 $$folder/run.log | cut -c 1-10)" != "BENCH FAIL" ] || ! grep -q "^ERROR cycle [0-9]* \[$$phase\]" $$folder/run.log; then \
-	    echo "bad input: the metadata run did not fail in phase '$$phase' with the $$name edit"; tail -n 3 $$folder/run.log; exit 1; \
+	    echo "bad input: the evict run did not fail in phase '$$phase' with the $$name edit"; tail -n 3 $$folder/run.log; exit 1; \
 	  fi; \
-	  echo "bad input: the metadata run failed with the $$name edit, as it must:"; \
+	  echo "bad input: the evict run failed with the $$name edit, as it must:"; \
 	  grep -m 2 "^ERROR cycle" $$folder/run.log; \
 	done
 

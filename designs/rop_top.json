@@ -95,8 +95,7 @@
       "+test=regs",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=metadata"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

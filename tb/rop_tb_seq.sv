@@ -844,6 +844,8 @@ package rop_tb_seq;
       l2.hold_writes = 1'b0;
       evict_overtake(200);
       finish_checks();
+      metadata_under_writes();
+      finish_checks();
     endtask
 
     // One tile index on four surfaces at once, then evictions across them
@@ -1447,10 +1449,10 @@ package rop_tb_seq;
     endtask
 
     // METADATA CACHE UNDER WRITE TRAFFIC
-    // Metadata sectors are first read one at a time, so that each is probed and installed in full.
-    // The sectors of surface 0's tile indices 0 to 63 fill sets 0 to 63. Slice 0's tile B lies
-    // 1,024 tiles further on, so its sector's words fill sets 72 to 79 with a tag of their own.
-    // No word is ever evicted.
+    // After a core reset at rest, which clears the cache, metadata sectors are read one at a time,
+    // so that each is probed and installed in full. The sectors of surface 0's tile indices 0 to 63
+    // fill sets 0 to 63. Slice 0's tile B lies 1,024 tiles further on, so its sector's words fill
+    // sets 72 to 79 with a tag of their own. No word is ever evicted.
     localparam logic [23:0] PROBE_TILE_A = 24'd0;
     localparam logic [23:0] PROBE_TILE_B = 24'd1312;
 
@@ -1552,18 +1554,23 @@ package rop_tb_seq;
       sb.check_memory();
     endtask
 
-    task test_metadata();
-      watchdog_cycles = 40000;
+    task metadata_under_writes();
+      report.phase = "core reset at rest";
+      @(posedge vif.clk);
+      #(period_ns * 0.3);
+      vif.rst_n = 1'b0;
+      cycles(12);
+      sb.core_reset_snapshot();
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.rst_n = 1'b1;
+      cycles(40);
       l2.latency = 8;
-      start_run();
-      report.phase = "setup";
-      program_layout();
       write_state(0, state_replace(0), 32'h0);
       settle_states();
       warm_sectors();
       probes_beside_updates();
       held_write_backs();
-      finish_checks();
     endtask
 
     // FILL ROWS AGAINST STEADY HITS
@@ -2110,7 +2117,6 @@ package rop_tb_seq;
         "surfaces":   test_surfaces();
         "core_reset": test_core_reset();
         "ctl_reset":  test_ctl_reset();
-        "metadata":   test_metadata();
         "codec":      test_codec();
         "regs":       test_regs();
         "random":     test_random();

@@ -1100,7 +1100,10 @@ run             findings  content
                           entries reused behind a slow read
 ``evict``       3, 8      dirty misses in every slice with write credits withheld, an eviction missed
                           again before its write-back leaves, metadata tags differing in one bit
-                          within one set, the victim order checked through each write-back
+                          within one set, the victim order checked through each write-back; after a
+                          core reset at rest, probes of cached sectors beside metadata updates, which
+                          must read no metadata, and a flush whose write credits come one every 12
+                          cycles, with every metadata write-back checked at its own sector
 ``surfaces``    9         one tile index on four surfaces at once, evictions across them
 ``core_reset``  10, 11    core reset alone in mid-traffic, with quads, a register write and credits
                           in the first cycles after it; a reset while every read credit is held;
@@ -1151,20 +1154,22 @@ Quads that need a new blend state follow its write response by 16 cycles,
 more than the design needs.
 
 The figures below come from the release run (run 024) on the final
-layouts and their RTL.
+layouts and their RTL. The two-state bench time and the mutants come from
+``make function-rop_top`` and ``make function-rop_slice`` with the metadata
+phases of ``evict``, which came after that run.
 
 .. table:: Results on the current RTL
 
    ======================================  ===========================  =============================================
    check                                   command                      result
    ======================================  ===========================  =============================================
-   twelve bench runs, two-state            ``make function-rop_top``    all pass, about 14 s in all with Verilator
+   twelve bench runs, two-state            ``make function-rop_top``    all pass, about 16 s in all with Verilator
    twelve bench runs, four-state           ``make sim``                 all pass
-   twelve bench runs, synthesized netlist  ``signoff``, gatesim only    all pass from four starts, cycle counts as on the RTL
+   twelve bench runs, synthesized netlist  ``signoff``, gatesim only    all pass from four starts, cycle counts as on the RTL (before evict's metadata phases)
    ``blend_lanes``                         ``make sim``, workload       4 (goal 4)
    ``hit_pixels_per_clock``, per slice     ``make sim``, workload       4.000, 4,096 quads in 1,024 cycles (goal 3.92)
    ``l2_bytes_per_clock``                  ``make sim``, workload       62.42, lowest over 8 to 29 cycles (goal 60.8)
-   mutants, top, all and control draws     ``make function-rop_top``    29 of 30 (96.7%, bar 85%), 16 of 20 (80%, bar 70%)
+   mutants, top, all and control draws     ``make function-rop_top``    29 of 30 (96.7%, bar 85%), 18 of 20 (90%, bar 70%)
    mutants, slice, all and control draws   ``make function-rop_slice``  28 of 30 (93.3%), 20 of 20
    line and branch coverage, top's runs    ``signoff``, coverage only   99.1% and 98.2%, one unreachable default excluded
    bench's reference against the vectors   ``make reference``           344 cases agree
@@ -1178,13 +1183,40 @@ layouts and their RTL.
 Of the first draw's survivors, the metadata tag bit, the LRU eligibility
 term, the read-credit clear on reset and the S3 term of the slice's
 pipeline-active signal are now caught by the cases added to ``evict``,
-``core_reset`` and ``regs``. The others change nothing that any port can see
-or only timing, which no bound of this specification limits: the miss
-request's tile and surface bits are wrong only in cycles without
-``miss_valid``; bank 0's extra read on odd eviction rows is never used; the
-metadata update wait and the flush mark only delay a lookup or
-``FLUSH_DONE``; and the metadata sector-valid term of the later draw can only
-differ in a state in which the L2 rules allow no beat.
+``core_reset`` and ``regs``. Two survivors of the later draw are caught by the
+metadata phases at the end of ``evict`` (``make function-rop_top``):
+
+* With the second write-back entry loaded whenever it is the tail, a
+  write-back held at the head of a full queue took the sector address of
+  whatever stood in stage C, so its word was written to another sector.
+  No earlier run reached that state.
+* With probes issued while a write is in stage A or B, a probe read its
+  tags before that write, or during it, when the macro gives the last read
+  word. It then missed on a sector whose eight words were cached and read the
+  sector again (seven reads in ``make metadata-bad``).
+
+The other survivors change nothing that any port can see, or only timing,
+which no bound of this specification limits:
+
+* The miss request's tile and surface bits are wrong only in cycles without
+  ``miss_valid``. The fill bus carries the word beside its valid bit through
+  the same number of registers, and the fill controller loads it only with
+  the valid bit.
+* Bank 0's extra read on odd eviction rows is never used.
+* With the metadata update wait held for one cycle only, an update that
+  missed retries every four cycles while its word is fetched, rather than
+  after the fetch's last install. A retry can open no fetch while one is
+  open, so lookups and probes only wait longer for the pipeline. The
+  metadata reads then differ in order, and in which sectors the buffer still
+  holds, but no run's result.
+* With slot 15's flush mark always set, the marks are a superset of the
+  RTL's, so ``flush_done`` can only wait longer, for the readout of slot 15's
+  dirty victim, which is done in any case. Whether a line dirtied during a
+  flush is written back by it is free (Interface, Control port).
+* The metadata sector-valid term can differ only on a metadata beat outside
+  the beat state. The one metadata read is sent as the fetch enters that
+  state and reads are answered in order, so the L2 rules allow no such beat,
+  and the assertion ``beat_expected`` checks it in every four-state run.
 
 The RTL carries assertions at the points below, and the testbench fails on
 any of them.
@@ -1216,8 +1248,12 @@ Open items
   a single miss waits about 18 cycles longer than before the metadata fetch
   ahead.
 * The surviving mutants that only delay (the metadata update wait, the flush
-  mark) have no bound to be tested against; the top's control draw catches
-  16 of 20.
+  mark) have no bound to be tested against. The top's control draw catches
+  18 of 20 and its full draw 29 of 30, the slice's 20 of 20 and 28 of 30.
+* The metadata phases of ``evict`` came after run 024. They have run on the
+  RTL (``make function-rop_top``, ``make function-rop_slice``, ``make sim``)
+  but not yet on the netlists or in revision B's sign-off, which the next
+  whole sign-off runs do.
 * Blend-state writes during traffic and a flush during a reset are not yet
   tested at the slice.
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after

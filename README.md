@@ -66,7 +66,7 @@ comes from it.
 | scan chains | eight a level, joined through the slices | every chain shifts end to end in both revisions' final netlists: 1,013 or 1,014 flops a slice, 6,207 to 6,211 at the top | `make scan-shift-LEVEL`, `make respin-scan` |
 | control outputs after reset, four-state | none unknown | all known from the first cycle, from an all-unknown start, both levels and both revisions | `make xcheck-LEVEL`, `make respin-xcheck` |
 | testbench | every run passes | 12 of 12 (top), 10 of 10 (slice list) in Verilator and in the four-state simulator with the same cycle counts; on the netlists from four random starts every run passes; revision B 12 and 11 runs | sign-off runs, `make sim` |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 16 of 20, slice 28 of 30 and 20 of 20 | sign-off runs |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 18 of 20, slice 28 of 30 and 20 of 20 | `make function-rop_top`, `make function-rop_slice` |
 | line and branch coverage | 90% | slice 99.5% and 99.5%; top 99.1% and 98.2% | sign-off coverage check, in CI |
 | hold buffers | cut at their cause | top 9,585 to 5,620 (464 um2, 0.53 uW at TT), slice 1,347 to 1,285 (run 015); 20 of the 22 chains at the 50 worst setup endpoints serve no check that sign-off times (run 023) | runs 015 and 023 |
 
@@ -152,8 +152,10 @@ Listed weaknesses and items not covered:
   the sign-off command draws each slice's power at its centre.
 * Beyond a 29-cycle L2 round trip the six tile reads limit the figure
   (61.74 bytes a clock at 32 cycles, 50.32 at 48).
-* The top's control draw of mutants catches 16 of 20 (bar 14); the
-  survivors change no port or only delay an answer that no bound limits.
+* The top's control draw of mutants catches 18 of 20 (bar 14) with the
+  metadata phases added to `evict`; the survivors change no port or only
+  delay an answer that no bound limits. Those phases came after the release
+  run and have not yet run on the netlists or in revision B's sign-off.
 * `BLEND_LANES` is built at 4 only; the RTL flags any other value.
 * The shift constraints leave out the removal check from the reset pins to
   their synchronizers' stages, which `scan_mode` bypasses (a structural

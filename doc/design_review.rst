@@ -324,8 +324,15 @@ names the run record or test that answers it.
      - the integration notes kept the power and IR figures of an earlier
        grid
      - README, specification results and integration notes brought to the
-       release run, each naming its run
-     - run 024
+       release run, each naming its run and release 1.0.1's commit
+     - runs 024 and 025
+   * - no single ``make signoff`` of the release commit
+     - revision B's top sign-off was stopped by the machine running out of
+       memory with DRC draws beside it, and the final-netlist proofs joined
+       the target after the run had started
+     - one ``make signoff`` of 2f20573 from a clean checkout, with the
+       machine to itself: 27 of 27 steps in 3 h 01 min
+     - run 025
    * - hold buffers at setup-critical D pins
      - the route stage's hold repair padded endpoints that already met its
        margin; 20 of the 22 chains at the 50 worst setup endpoints serve no

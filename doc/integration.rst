@@ -9,6 +9,10 @@ times. Both levels are delivered, each in two revisions: revision A is the
 base layout, and revision B is the respin, which differs from it only in V1
 and the layers above.
 
+These notes describe release 1.0.1 (commit 2f20573). Its figures come from
+the release run, one ``make signoff`` of every step from a clean checkout
+(run 025), whose figures equal run 024's.
+
 Outline and pins
 ----------------
 
@@ -129,7 +133,7 @@ Clocks
      - mean 137 ps (131 to 144 ps)
 
 The figures are from the final layouts of revision A in the release run
-(run 024, as in run 019), flat across both levels for the top, on the
+(runs 024 and 025, as in run 019), flat across both levels for the top, on the
 sign-off command's extraction (``make clock-report`` at the three corners). The respin moves no clock net
 and no clock cell; it hangs its two new flops on existing ``clk`` leaves.
 
@@ -270,7 +274,7 @@ The kit's extraction rules have one corner, so the three SPEF files of a
 revision A level hold the same extraction. The top's views time each slice by
 the Liberty view of the same revision's slice. Revision B's top Liberty
 differs from revision A's by 2.9 ps at most on any arc at SS, and by 0.01 ps
-on ``quad_ready`` at every corner (run 024).
+on ``quad_ready`` at every corner (runs 024 and 025).
 
 Two checks hold revision B to the respin's rules, and each fails when a rule
 is broken:
@@ -294,11 +298,11 @@ Estimates
 * The memories have no layout. Their cells are empty in the GDS and must be
   replaced by the real macros' layouts, which must match the abstracts.
 * Power is 84.6 mW for a slice and 409.3 mW for the top with its four slices,
-  at the typical corner under the bench's workload (run 024, both
-  revisions). Each memory is counted as 4 mW, and glitch power is left out.
+  at the typical corner under the bench's workload (runs 024 and 025,
+  both revisions). Each memory is counted as 4 mW, and glitch power is left out.
 * The static drop rests on the same 4 mW a memory and on the bump model above.
   The slice reads 0.80% against its 1.0%, and the top 1.50% on VDD and 1.46%
-  on VSS against its 2.0% (run 024, both revisions).
+  on VSS against its 2.0% (runs 024 and 025, both revisions).
 * The sign-off's DRC runs the deck on a draw of each die's windows of about
   10 um (36 of the slice's 176, 227 of the top's 1,134). Revision B, the
   masks that ship, was checked in five further draws a level, with no

@@ -1153,10 +1153,11 @@ counted as 32 for each fill beat plus the enabled bytes of each write beat.
 Quads that need a new blend state follow its write response by 16 cycles,
 more than the design needs.
 
-The figures below come from the release run (run 024) on the final
-layouts and their RTL. The two-state bench time and the mutants come from
-``make function-rop_top`` and ``make function-rop_slice`` with the metadata
-phases of ``evict``, which came after that run.
+The figures below come from release 1.0.1's run (run 025, one
+``make signoff`` of commit 2f20573, whose figures equal run 024's) on the
+final layouts and their RTL. The two-state bench time and the mutants come
+from ``make function-rop_top`` and ``make function-rop_slice`` with the
+metadata phases of ``evict``, which came after that run.
 
 .. table:: Results on the current RTL
 
@@ -1165,7 +1166,7 @@ phases of ``evict``, which came after that run.
    ======================================  ===========================  =============================================
    twelve bench runs, two-state            ``make function-rop_top``    all pass, about 16 s in all with Verilator
    twelve bench runs, four-state           ``make sim``                 all pass
-   twelve bench runs, synthesized netlist  ``signoff``, gatesim only    all pass from four starts, cycle counts as on the RTL (before evict's metadata phases)
+   twelve bench runs, synthesized netlist  ``signoff``, gatesim only    all pass from four starts, cycle counts as on the RTL (run 025)
    ``blend_lanes``                         ``make sim``, workload       4 (goal 4)
    ``hit_pixels_per_clock``, per slice     ``make sim``, workload       4.000, 4,096 quads in 1,024 cycles (goal 3.92)
    ``l2_bytes_per_clock``                  ``make sim``, workload       62.42, lowest over 8 to 29 cycles (goal 60.8)
@@ -1250,10 +1251,11 @@ Open items
 * The surviving mutants that only delay (the metadata update wait, the flush
   mark) have no bound to be tested against. The top's control draw catches
   18 of 20 and its full draw 29 of 30, the slice's 20 of 20 and 28 of 30.
-* The metadata phases of ``evict`` came after run 024. They have run on the
-  RTL (``make function-rop_top``, ``make function-rop_slice``, ``make sim``)
-  but not yet on the netlists or in revision B's sign-off, which the next
-  whole sign-off runs do.
+* The metadata phases of ``evict`` came after the release run. They have
+  run on the RTL (``make function-rop_top``, ``make function-rop_slice``,
+  ``make sim``) and, through the sign-off's bench, gatesim and mutant checks,
+  on the release run's netlists of both revisions (run 025), but in no whole
+  sign-off run yet.
 * Blend-state writes during traffic and a flush during a reset are not yet
   tested at the slice.
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after

@@ -36,3 +36,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 024_release_1_0_1,rop_top,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (bddaa49): SIGNOFF PASS under the release bars
 024_release_1_0_1,rop_slice_respin,6_final,39.1,0,13.5,0,0,8214,0.557 of core,release 1.0.1 (bddaa49): SIGNOFF PASS under the release bars
 024_release_1_0_1,rop_top_respin,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (bddaa49): top rebuilt on revision B's slice views; SIGNOFF PASS under the release bars
+025_release_signoff,rop_slice,6_final,41.5,0,13.4,0,0,8214,0.557 of core,release 1.0.1 (2f20573): one make signoff of all 27 steps; SIGNOFF PASS under the release bars
+025_release_signoff,rop_top,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (2f20573): one make signoff of all 27 steps; SIGNOFF PASS under the release bars
+025_release_signoff,rop_slice_respin,6_final,39.1,0,13.5,0,0,8214,0.557 of core,release 1.0.1 (2f20573): one make signoff of all 27 steps; SIGNOFF PASS under the release bars
+025_release_signoff,rop_top_respin,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (2f20573): one make signoff of all 27 steps; SIGNOFF PASS under the release bars

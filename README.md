@@ -19,30 +19,30 @@ and the main figures within 2% of `runs/signoff.csv`, every final netlist is
 proven equal to its own RTL, and every one of the project's own checks passes
 on the same layouts (Building and testing lists them).
 
-Release 1.0.1 is the commit whose figures this README gives (run 024). One
-`make signoff` ran from a clean checkout of bddaa49 with an empty build
-folder, on 8 threads: 22 of its 23 steps passed in 2 h 10 min. The 23rd,
-revision B's top sign-off run, was stopped by the machine running out of
-memory (DRC draws ran beside it) and passed when run again on the same
-build, with fewer draws beside it, in 55 minutes; the run takes 2 h 54 min
-with it. The four final-netlist proofs joined `make signoff` at 4209a61 and
-passed on that build. The RTL was frozen at b1f572a; three later changes
-each had a failing check as its reason (runs 020 and 021), and revision A's
-layout has not changed since release 1.0 (run 019).
+Release 1.0.1 is commit 2f20573, and this README gives its figures. One
+`make signoff` ran from a clean checkout of it with an empty build folder,
+on 8 threads, with the machine to itself: all 27 steps passed in 3 h 01 min
+(run 025), with every figure equal to run 024's. The RTL was frozen at
+b1f572a; three later changes each had a failing check as its reason (runs
+020 and 021), and revision A's layout has not changed since release 1.0
+(run 019). After the release, cb2e999 added two metadata phases to the
+bench's `evict` run, which catch two more of the top's mutants; the
+sign-off's bench checks ran with them on the release run's layouts
+(run 025).
 
 ## Targets and results
 
 Revision A unless the row says otherwise. Figures come from the release
-run 024 (the four sign-off runs under the release bars and the project's own
-checks of the same layouts); where the row names another run, the figure
-comes from it.
+run 025 (the four sign-off runs under the release bars and the project's own
+checks of the same layouts, in one `make signoff`), whose figures equal run
+024's; where the row names another run, the figure comes from it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `rop_slice` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 29 checks passed | run 024 |
-| `rop_top` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 30 checks passed | run 024 |
-| `rop_slice_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 30 checks passed | run 024 |
-| `rop_top_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 31 checks passed | run 024 |
+| `rop_slice` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 29 checks passed | run 025 |
+| `rop_top` sign-off, revision A | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 30 checks passed | run 025 |
+| `rop_slice_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 30 checks passed | run 025 |
+| `rop_top_respin` sign-off, revision B | SIGNOFF PASS | **SIGNOFF PASS** under the release bars, 31 checks passed | run 025 |
 | setup slack, every mode and corner | met | slice +41.5 ps, top +48.5 ps (slow corner, func); revision B slice +39.1 ps, top +48.5 ps | sign-off runs |
 | hold slack, every mode and corner | met | slice +13.4 ps, top +9.7 ps (fast corner, func and shift); revision B slice +13.5 ps, top +9.7 ps | sign-off runs |
 | flat timing across both levels, func and shift, slow and fast | met | func: setup +37.98 ps (slow), hold +9.76 ps (fast); shift: hold +35.68 ps (slow), +9.76 ps (fast); revision B the same four figures | `make layout-checks`, `make layout-checks-respin` |
@@ -65,7 +65,7 @@ comes from it.
 | revision B's views | the slice that revision B contains | revision B's top stage and views read revision B's slice views; `quad_ready`'s arcs 0.01 ps from revision A's at every corner, any arc of the top at most 2.88 ps (SS) | `make views-compare` |
 | scan chains | eight a level, joined through the slices | every chain shifts end to end in both revisions' final netlists: 1,013 or 1,014 flops a slice, 6,207 to 6,211 at the top | `make scan-shift-LEVEL`, `make respin-scan` |
 | control outputs after reset, four-state | none unknown | all known from the first cycle, from an all-unknown start, both levels and both revisions | `make xcheck-LEVEL`, `make respin-xcheck` |
-| testbench | every run passes | 12 of 12 (top), 10 of 10 (slice list) in Verilator and in the four-state simulator with the same cycle counts; on the netlists from four random starts every run passes; revision B 12 and 11 runs | sign-off runs, `make sim` |
+| testbench | every run passes | 12 of 12 (top), 10 of 10 (slice list) in Verilator and in the four-state simulator with the same cycle counts; on the netlists from four random starts every run passes, `evict`'s metadata phases included (run 025); revision B 12 and 11 runs | sign-off runs, `make sim` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 18 of 20, slice 28 of 30 and 20 of 20 | `make function-rop_top`, `make function-rop_slice` |
 | line and branch coverage | 90% | slice 99.5% and 99.5%; top 99.1% and 98.2% | sign-off coverage check, in CI |
 | hold buffers | cut at their cause | top 9,585 to 5,620 (464 um2, 0.53 uW at TT), slice 1,347 to 1,285 (run 015); 20 of the 22 chains at the 50 worst setup endpoints serve no check that sign-off times (run 023) | runs 015 and 023 |
@@ -80,6 +80,8 @@ checks pass.
 
 Closed in release 1.0.1 (run 024, unless another is named):
 
+* One `make signoff` from a clean checkout of the release commit runs and
+  passes every step: 27 of 27 in 3 h 01 min (run 025).
 * Revision B's top is built and timed with revision B's slice views: a
   session may name its slice views, and the respin top's ECO stage, reports
   and hand-off views read revision B's. Its DEF, netlist and GDS layers are
@@ -129,11 +131,6 @@ Listed weaknesses and items not covered:
   them over the register files); over seven draws of the top, 598 of its
   1,134 (508 over the slices, whose inside the slice's draws cover, 16 over
   the memories and 74 of the top's own cells).
-* The release run's revision B top sign-off was stopped by the machine
-  running out of memory, with DRC draws running beside it, and passed when
-  run again on the same build. The four final-netlist proofs were added to
-  `make signoff` after the release run had started and ran on its build, so
-  no single `make signoff` has yet run every step of the release commit.
 * Revision B's frozen tables name, beside the change's own nets, one base
   net a level (`_31348_` in the slice, `net44946` at the top) that gives a
   pin to the change and loses the via on it. The sign-off command counts
@@ -155,7 +152,9 @@ Listed weaknesses and items not covered:
 * The top's control draw of mutants catches 18 of 20 (bar 14) with the
   metadata phases added to `evict`; the survivors change no port or only
   delay an answer that no bound limits. Those phases came after the release
-  run and have not yet run on the netlists or in revision B's sign-off.
+  run; the sign-off's bench, gatesim and mutant checks ran with them on the
+  release run's layouts of both revisions (run 025), but no whole sign-off
+  run has yet included them.
 * `BLEND_LANES` is built at 4 only; the RTL flags any other value.
 * The shift constraints leave out the removal check from the reset pins to
   their synchronizers' stages, which `scan_mode` bypasses (a structural
@@ -212,8 +211,8 @@ its own RTL (`make equivalence-LEVEL`, with LEVEL one of `rop_slice`,
 each level's GDS between the revisions, and the spare-placement report of
 each level and revision. The sign-off runs apply the release bars;
 `make signoff RECORD=1` records their figures in `runs/signoff.csv` instead.
-About three hours on 8 threads with the machine to itself (run 024), most
-of it in the four sign-off runs. A top's sign-off run holds up to about
+It took 3 h 01 min on 8 threads with the machine to itself (run 025),
+most of it in the four sign-off runs. A top's sign-off run holds up to about
 17 GB, so run nothing large beside it on a 48 GB machine.
 
 `make drc-draws` runs five further draws of the sign-off's DRC windows on

@@ -74,7 +74,7 @@ checks of the same layouts, in one `make signoff`), whose figures equal run
 
 Revision A is **signed off**: the whole runs of `rop_slice` and `rop_top` end
 SIGNOFF PASS under the release bars, every own check passes on the same
-layouts, and `signoff/pending` is empty. Revision B is **signed off** too:
+layouts, and `tb/pending` is empty. Revision B is **signed off** too:
 both respin levels end SIGNOFF PASS under the release bars, and its own
 checks pass.
 
@@ -166,14 +166,14 @@ Listed weaknesses and items not covered:
 | folder | contents |
 |---|---|
 | `rtl/` | RTL, one module per file: `common/` wrappers, `slice/`, `top/` |
-| `tb/` | top-level self-checking testbench and the macro models |
+| `tb/` | top-level self-checking testbench, the macro models and the pending list of open sign-off items |
 | `model/` | reference model and the Murphi protocol models |
 | `constraints/` | SDC by level and mode; `respin/` holds revision B's own |
 | `flow/` | one layout script per stage, with per-level settings, and the respin's ECO stages |
 | `eco/` | revision B's patches to the RTL and the tests, and the cells of each change |
 | `scripts/` | the project's own checks on layouts, the layer comparison, the spare report, the bump feed points and the drop map |
 | `tools/` | the tool layer: commands, synthesis script, layout options, equivalence jobs |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions and the locked limits, the 1100 MHz grade's too |
 | `designs/` | design descriptions read by the sign-off command and make |
 | `doc/` | specification, interface, units, integration notes, design review |
 | `runs/` | the table of deciding runs, a record of each, and `signoff.csv` |

@@ -10,7 +10,20 @@ include tools/netsim.mk
 include tools/review.mk
 
 LEVELS := rop_slice rop_top
+
+# SPEED GRADE
+# make GRADE=1100 builds the 1100 MHz grade under build/grade1100 from the
+# grade's own design descriptions, constraints and settings (see grade1100/).
+# Without GRADE every rule is the release's.
+GRADE ?=
+ifneq ($(GRADE),)
+export GRADE
+DESIGN_SUFFIX := _$(GRADE)
+BUILD := build/grade$(GRADE)
+else
+DESIGN_SUFFIX :=
 BUILD := build
+endif
 .DEFAULT_GOAL := all
 
 # BUILD FOLDER
@@ -34,14 +47,15 @@ for path in sys.argv[1:]:
 endef
 export design_reader
 
-$(BUILD)/designs.mk: $(foreach level,$(LEVELS),designs/$(level).json)
+$(BUILD)/designs.mk: $(foreach level,$(LEVELS),designs/$(level)$(DESIGN_SUFFIX).json)
 	@python3 -c "$$design_reader" $^ > $@
 
 -include $(BUILD)/designs.mk
 
 # Files that every layout stage of a level reads besides its own script;
 # the stages name the other scripts that they source
-flow_common = flow/common.tcl flow/settings/$(1).tcl $(wildcard constraints/*.sdc) $(LAYOUT_OPTIONS)
+flow_common = flow/common.tcl flow/settings/$(1).tcl $(wildcard constraints/*.sdc) $(LAYOUT_OPTIONS) \
+	$(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl $(wildcard constraints/grade$(GRADE)/*.sdc))
 
 # STAMPS
 # A stamp holds the sha256 of a step's inputs and its command. It is rewritten
@@ -135,8 +149,10 @@ detail: $(foreach level,$(LEVELS),detail-$(level))
 # the DEF lies. The memories are abstracts with no layout; the slice at the
 # top is its own GDS.
 KLAYOUT_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-CELL_GDS := $(foreach flavour,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The grade places SLVT cells too
+CELL_FLAVOURS := R L $(if $(GRADE),SL)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 MACRO_LEFS_rop_slice := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_rop_top := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD)/rop_slice/views/rop_slice.lef
 MACRO_GDS_rop_top := $(BUILD)/rop_slice/pnr/6_final.gds
@@ -215,6 +231,52 @@ $(RESPIN)/src.done: $(RESPIN)/src.sha $(foreach level,$(LEVELS),designs/$(level)
 
 .PHONY: respin-src
 respin-src: $(RESPIN)/src.done
+
+# GRADE SOURCES
+# A grade's RTL and bench are a copy of the base tree with the respin's
+# patches applied, so that it has revision B's function as logic, then the
+# grade's own patches. Its design descriptions name the files in the copy.
+ifneq ($(GRADE),)
+GRADE_SRC := $(BUILD)/src
+GRADE_PATCHES := $(RESPIN_PATCHES) $(sort $(wildcard grade$(GRADE)/*.patch))
+
+$(BUILD)/src.sha: $(RESPIN_SOURCES) $(GRADE_PATCHES) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^),$(RESPIN_TREE) with $(GRADE_PATCHES))
+
+define grade_design_check
+import json, sys
+tree, grade, levels = sys.argv[1], sys.argv[2], sys.argv[3:]
+for level in levels:
+    design = json.load(open(f"{tree}/designs/{level}.json"))
+    own = json.load(open(f"designs/{level}_{grade}.json"))
+    for key in ("files",):
+        if own[key] != [f"{tree}/{name}" for name in design[key]]:
+            sys.exit(f"grade: designs/{level}_{grade}.json lists other {key} than the patched designs/{level}.json")
+    if own["bench"]["files"] != [f"{tree}/{name}" for name in design["bench"]["files"]]:
+        sys.exit(f"grade: designs/{level}_{grade}.json lists other bench files than the patched designs/{level}.json")
+    if own["bench"]["plusargs"] != design["bench"]["plusargs"]:
+        sys.exit(f"grade: designs/{level}_{grade}.json runs other bench runs than the patched designs/{level}.json")
+endef
+export grade_design_check
+
+$(BUILD)/src.done: $(BUILD)/src.sha $(foreach level,$(LEVELS),designs/$(level)_$(GRADE).json)
+	@echo "grade $(GRADE): base tree with $(words $(GRADE_PATCHES)) patches"
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp -r $(RESPIN_TREE) $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch --quiet -d $(GRADE_SRC) < $$patch \
+	    || { echo "grade $(GRADE): $$patch does not apply"; exit 1; }; \
+	done
+	@python3 -c "$$grade_design_check" $(GRADE_SRC) $(GRADE) $(LEVELS)
+	@touch $@
+
+# Every file of the copy is made by the copy
+$(GRADE_SRC)/%: $(BUILD)/src.done ;
+
+.PHONY: grade-src
+grade-src: $(BUILD)/src.done
+endif
 
 include tools/respin.mk
 
@@ -581,7 +643,7 @@ include tools/equivalence.mk
 SIM := $(BUILD)/sim
 
 .PHONY: sim
-sim:
+sim: $(if $(GRADE),$(BUILD)/src.done)
 	@mkdir -p $(SIM)
 	@printf '%s\n' $(RTL_rop_top) $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v) $(BENCH_FILES_rop_top) > $(SIM)/files.f
 	@failed=0; \
@@ -694,10 +756,10 @@ respin-xcheck: $(foreach level,$(LEVELS),$(BUILD)/$(level)_respin/pnr/6_final.de
 
 .PHONY: $(foreach level,$(LEVELS),signoff-$(level))
 signoff-rop_slice: $(BUILD)/rop_slice/pnr/6_final.gds $(SLICE_VIEWS)
-	signoff run signoff/rop_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/rop_slice$(DESIGN_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-rop_top: $(BUILD)/rop_top/pnr/6_final.gds
-	signoff run signoff/rop_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/rop_top$(DESIGN_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
 signoff:

@@ -11,6 +11,13 @@ set_thread_count $::env(THREADS)
 file mkdir $results
 source $flow_dir/settings/$level.tcl
 
+# A speed grade's settings, read after the level's: GRADE names the grade
+# (1100 reads settings/LEVEL_1100.tcl), and is unset for the release
+set constraints_dir [file normalize [file join $flow_dir .. constraints]]
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source $flow_dir/settings/${level}_$::env(GRADE).tcl
+}
+
 # The hardened slice's views, for the top: the base slice's unless the
 # session names a revision's own
 if {[info exists ::env(SLICE_VIEWS)]} {
@@ -26,7 +33,10 @@ if {![info exists flow_corners]} {
   set flow_corners {slow}
 }
 set corner_suffix {slow SS typical TT fast FF}
-set flavours {R L}
+# RVT and LVT; a grade's settings may add SLVT
+if {![info exists flavours]} {
+  set flavours {R L}
+}
 set macros [dict create \
   rop_slice {fakeregfile_128x64} \
   rop_top   {fakeram_256x64 fakeregfile_64x64}]
@@ -70,7 +80,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # stops on any name in them that matches nothing.
 set sdc_scan_free 1
 proc read_constraints {} {
-  global flow_dir level platform
+  global flow_dir level platform constraints_dir
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::loose_$query
@@ -82,7 +92,7 @@ proc read_constraints {} {
       return $found
     }]
   }
-  set failed [catch {read_sdc [file join $flow_dir .. constraints $level.sdc]} message]
+  set failed [catch {read_sdc [file join $constraints_dir $level.sdc]} message]
   foreach query $queries {
     rename ::$query {}
     rename ::loose_$query ::$query

@@ -20,7 +20,7 @@ foreach {name value} {setup_margin 15 hold_margin 8 eco_setup_margin 10 eco_hold
 # Decaps first where they fit, then fillers down to half a site
 # in both implants, since each row segment takes the implant of its cells
 set filler_cells {}
-foreach flavour {R L} {
+foreach flavour $flavours {
   foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend filler_cells ${master}_ASAP7_75t_$flavour
   }

@@ -12,7 +12,12 @@ source $root/flow/settings/$level.tcl
 
 # DESIGN
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L} {
+# The grade places SLVT cells too
+set lef_flavours {R L}
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  lappend lef_flavours SL
+}
+foreach flavour $lef_flavours {
   read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 if {$level eq "rop_slice"} {

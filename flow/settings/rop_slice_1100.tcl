@@ -1,0 +1,11 @@
+# 1100 MHZ GRADE
+# Read after rop_slice.tcl when GRADE is 1100: the grade's changes to the
+# release's settings. Everything else is the release's.
+
+# The grade's functional constraints, at a clk period of 909 ps
+set constraints_dir [file normalize [file join $flow_dir .. constraints grade1100]]
+
+# SLVT cells share the footprints of RVT and LVT ones, so repair may swap
+# them in place on the paths that need them (Specification, Speed grade
+# 1100 MHz: within 28% of cells)
+set flavours {R L SL}

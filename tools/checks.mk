@@ -3,7 +3,7 @@
 # share. They read the routed levels and the sign-off run's netlists and
 # parasitics by default. CHECK_STAGE=placed reads the detailed placement
 # instead, with parasitics estimated from it and ideal clocks for the timing.
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_STAGE ?= final
 CHECK_OUT ?= $(CHECKS_DIR)/$(CHECK_STAGE)
 CHECK_MODES ?= func shift
@@ -11,8 +11,10 @@ CHECK_CORNERS ?= slow fast
 CHECK_UNANNOTATED ?= 10
 CHECK_PLACED_STAGE ?= 4_place_detail
 CHECK_SLVT_LIMIT ?= 0.28
-CHECK_SLICE_VIEWS ?= build/rop_slice/views
+CHECK_SLICE_VIEWS ?= $(BUILD)/rop_slice/views
 CHECK_FUNC_EXTRA_SDC ?=
+# A grade's functional constraints stand in a folder of their own
+CHECK_FUNC_SDC_DIR ?= constraints$(if $(GRADE),/grade$(GRADE))
 
 ifeq ($(CHECK_STAGE),placed)
 CHECK_PLACED := $(CHECKS_DIR)/placed/inputs
@@ -27,12 +29,12 @@ CHECK_INPUTS := placed-inputs
 # the placed inputs are named by corner
 check_spef = $(1)
 else
-CHECK_SLICE_NETLIST ?= build/signoff/rop_slice/layout/final.v
-CHECK_TOP_NETLIST ?= build/signoff/rop_top/layout/final.v
-CHECK_SLICE_DEF ?= build/rop_slice/pnr/6_final.def
-CHECK_TOP_DEF ?= build/rop_top/pnr/6_final.def
-CHECK_SLICE_PARASITICS ?= build/signoff/rop_slice/parasitics
-CHECK_TOP_PARASITICS ?= build/signoff/rop_top/parasitics
+CHECK_SLICE_NETLIST ?= build/signoff/rop_slice$(DESIGN_SUFFIX)/layout/final.v
+CHECK_TOP_NETLIST ?= build/signoff/rop_top$(DESIGN_SUFFIX)/layout/final.v
+CHECK_SLICE_DEF ?= $(BUILD)/rop_slice/pnr/6_final.def
+CHECK_TOP_DEF ?= $(BUILD)/rop_top/pnr/6_final.def
+CHECK_SLICE_PARASITICS ?= build/signoff/rop_slice$(DESIGN_SUFFIX)/parasitics
+CHECK_TOP_PARASITICS ?= build/signoff/rop_top$(DESIGN_SUFFIX)/parasitics
 CHECK_CLOCKS ?= propagated
 CHECK_INPUTS =
 # the sign-off run names its parasitics by the kit's corner: SS, TT, FF
@@ -48,7 +50,7 @@ placed-inputs:
 	@$(foreach level,rop_slice rop_top,$(foreach corner,$(CHECK_CORNERS),\
 	  mkdir -p $(CHECK_PLACED)/$(level); \
 	  ( $(call layout_script,scripts/placed_parasitics.tcl,$(CHECK_PLACED)/$(level)/$(corner).log,\
-	    LEVEL=$(level) CORNER=$(corner) ODB=build/$(level)/pnr/$(CHECK_PLACED_STAGE).odb \
+	    LEVEL=$(level) CORNER=$(corner) ODB=$(BUILD)/$(level)/pnr/$(CHECK_PLACED_STAGE).odb \
 	    SPEF=$(CHECK_PLACED)/$(level)/$(corner).spef SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
 	    $(if $(filter $(corner),$(firstword $(CHECK_CORNERS))),NETLIST=$(CHECK_PLACED)/$(level)/$(level).v DEF=$(CHECK_PLACED)/$(level)/$(level).def)) ) > /dev/null \
 	  || { tail -n 5 $(CHECK_PLACED)/$(level)/$(corner).log; exit 1; };))
@@ -60,7 +62,7 @@ check_flat_timing_variables = MODE=$(1) CORNER=$(2) CLOCKS=$(CHECK_CLOCKS) \
 	TOP_NETLIST=$(CHECK_TOP_NETLIST) SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
 	TOP_SPEF=$(CHECK_TOP_PARASITICS)/$(call check_spef,$(2)).spef SLICE_SPEF=$(CHECK_SLICE_PARASITICS)/$(call check_spef,$(2)).spef \
 	UNANNOTATED_LIMIT=$(CHECK_UNANNOTATED) REPORTS=$(CHECK_OUT)/flat_timing/$(1)_$(2) \
-	FUNC_EXTRA_SDC=$(CHECK_FUNC_EXTRA_SDC)
+	FUNC_EXTRA_SDC=$(CHECK_FUNC_EXTRA_SDC) FUNC_SDC_DIR=$(CHECK_FUNC_SDC_DIR)
 
 .PHONY: flat-timing
 flat-timing: THREADS := 4
@@ -88,7 +90,7 @@ check_clock_report_variables = SCOPE=$(1) CORNER=$(2) AREA=$(if $(filter $(2),$(
 	  TOP_SPEF=$(CHECK_TOP_PARASITICS)/$(call check_spef,$(2)).spef SLICE_SPEF=$(CHECK_SLICE_PARASITICS)/$(call check_spef,$(2)).spef,\
 	  DEF=$(if $(filter rop_top,$(1)),$(CHECK_TOP_DEF),$(CHECK_SLICE_DEF)) \
 	  SPEF=$(if $(filter rop_top,$(1)),$(CHECK_TOP_PARASITICS),$(CHECK_SLICE_PARASITICS))/$(call check_spef,$(2)).spef SLICE_VIEWS=$(CHECK_SLICE_VIEWS)) \
-	UNANNOTATED_LIMIT=$(CHECK_UNANNOTATED) REPORTS=$(CHECK_OUT)/clock_report/$(1)_$(2)
+	UNANNOTATED_LIMIT=$(CHECK_UNANNOTATED) REPORTS=$(CHECK_OUT)/clock_report/$(1)_$(2) FUNC_SDC_DIR=$(CHECK_FUNC_SDC_DIR)
 
 .PHONY: clock-report
 clock-report: THREADS := 4

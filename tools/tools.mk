@@ -54,7 +54,7 @@ simulate = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --cache $(
 # EQUIVALENCE
 # Liberty for the reference and the proof: every flavour that synthesis and
 # layout may place, with the scan flops.
-EQUIV_LIBS = $(foreach flavour,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+EQUIV_LIBS = $(foreach flavour,RVT LVT $(if $(GRADE),SLVT),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
 
 EQUIV_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

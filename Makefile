@@ -533,7 +533,7 @@ $(addprefix handoff-,$(HANDOFF_FOLDERS)): handoff-%:
 	    pack $${level}_$$suffix.spef $$pnr/$$stage.spef "$$stage, one extraction for every corner"; \
 	  fi; \
 	done; \
-	pack $$level.sdc constraints/$$level.sdc "constraints, func mode"; \
+	pack $$level.sdc $(CHECK_FUNC_SDC_DIR)/$$level.sdc "constraints, func mode"; \
 	pack $${level}_shift.sdc constraints/$${level}_shift.sdc "constraints, shift mode"; \
 	if [ "$*" != "$$level" ] && [ -f constraints/respin/$$level.sdc ]; then \
 	  pack $${level}_respin.sdc constraints/respin/$$level.sdc "constraints, func mode, revision B's own, read after the func mode's"; \
@@ -706,8 +706,9 @@ reference:
 
 # SIGN-OFF
 .PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level))
-$(foreach level,$(LEVELS),function-$(level)): function-%:
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$*.function
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+$(foreach level,$(LEVELS),function-$(level)): function-%: $(if $(GRADE),$(BUILD)/src.done)
+	signoff run signoff/$*$(DESIGN_SUFFIX).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/$*.function
 
 # The slice is judged on its placed layout, the top on its netlist with the
 # slice's views from its detailed placement, so that paths through the slice count
@@ -719,6 +720,20 @@ early-rop_top: $(BUILD)/rop_top/synth/rop_top.v $(SLICE_VIEWS)
 
 .PHONY: early
 early: $(foreach level,$(LEVELS),early-$(level))
+
+# The slice on its synthesized netlist, for a grade that CI does not place
+.PHONY: early-synth-rop_slice
+early-synth-rop_slice: $(BUILD)/rop_slice/synth/rop_slice.v
+	signoff run signoff/rop_slice$(DESIGN_SUFFIX).toml -j $(THREADS) --early $< --out $(BUILD)/ci/rop_slice.early_synth
+
+# CI's checks of the 1100 MHz grade: lock and design of both levels, and the
+# early check on the grade slice's synthesized netlist
+.PHONY: grade-function-rop_slice grade-function-rop_top grade-early-rop_slice
+grade-function-rop_slice grade-function-rop_top: grade-function-%:
+	@$(MAKE) --no-print-directory GRADE=1100 function-$* FUNCTION_CHECKS=lock,design
+
+grade-early-rop_slice:
+	@$(MAKE) --no-print-directory GRADE=1100 early-synth-rop_slice
 
 # Whole runs, one level after the other, on both levels rebuilt to GDS from
 # the committed files, then the project's own checks: flat timing, clock and
@@ -775,9 +790,38 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGN-OFF OF THE 1100 MHZ GRADE
+# The grade's own verdict, as make signoff gives the release's: both levels
+# rebuilt under build/grade1100 from the committed files, both sign-off runs
+# whole, then the project's own checks of the grade
+GRADE_SIGNOFF_STEPS := grade-files-check signoff-rop_slice signoff-rop_top layout-checks \
+	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
+	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top \
+	equivalence-rop_slice equivalence-rop_top spares-rop_slice spares-rop_top
+
+.PHONY: signoff-1100 grade-files-check
+signoff-1100:
+	@passed=0; failed=0; \
+	for step in $(GRADE_SIGNOFF_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory GRADE=1100 $$step; then \
+	    passed=$$((passed + 1)); echo "signoff-1100: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff-1100: $$step FAILED in $$((SECONDS - start)) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The grade's generated constraints, designs and configurations equal a
+# fresh generation from the release's
+grade-files-check:
+	@python3 scripts/grade_files.py --check
+
 # CI
 CI_STEPS := reference function-rop_slice function-rop_top place-rop_slice equivalence \
-	early-rop_slice early-rop_top floorcheck-rop_slice review
+	early-rop_slice early-rop_top floorcheck-rop_slice review \
+	grade-files-check grade-function-rop_slice grade-function-rop_top grade-early-rop_slice
 
 .PHONY: ci
 ci:

@@ -38,7 +38,7 @@ if {$scope eq "flat"} {
   foreach name $slice_names {
     read_spef -path $name $slice_spef
   }
-  set sdc $root/constraints/rop_top.sdc
+  set sdc $root/[setting FUNC_SDC_DIR constraints]/rop_top.sdc
 } else {
   set def [setting DEF]
   set spef [setting SPEF]
@@ -65,7 +65,7 @@ if {$scope eq "flat"} {
   }
   read_def $def
   read_spef $spef
-  set sdc $root/constraints/$scope.sdc
+  set sdc $root/[setting FUNC_SDC_DIR constraints]/$scope.sdc
 }
 check_annotation [setting UNANNOTATED_LIMIT 10]
 

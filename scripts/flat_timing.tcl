@@ -12,8 +12,10 @@ set sdc_files {func rop_top.sdc shift rop_top_shift.sdc}
 if {![dict exists $sdc_files $mode] || $corner ni {slow fast typical} || $clocks ni {propagated ideal}} {
   cannot_run "mode $mode, corner $corner or clocks $clocks unknown"
 }
-set sdc [dict get $sdc_files $mode]
-require_files $top_netlist $slice_netlist $top_spef $slice_spef $root/constraints/$sdc
+# A grade's functional constraints stand in a folder of their own
+set sdc_dirs [dict create func [setting FUNC_SDC_DIR constraints] shift constraints]
+set sdc $root/[dict get $sdc_dirs $mode]/[dict get $sdc_files $mode]
+require_files $top_netlist $slice_netlist $top_spef $slice_spef $sdc
 file mkdir $reports
 
 # DESIGN
@@ -50,7 +52,7 @@ check_annotation [setting UNANNOTATED_LIMIT 10]
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $root/constraints/$sdc
+read_sdc $sdc
 # A revision's own functional constraints, read after the base's
 if {$mode eq "func" && [info exists ::env(FUNC_EXTRA_SDC)] && $::env(FUNC_EXTRA_SDC) ne ""} {
   require_files $root/$::env(FUNC_EXTRA_SDC)

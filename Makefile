@@ -686,6 +686,8 @@ metadata-bad:
 	  grep -m 2 "^ERROR cycle" $$folder/run.log; \
 	done
 
+include latency.mk
+
 # PROTOCOL MODELS
 .PHONY: model
 model:

@@ -227,12 +227,21 @@ sha256. `make model` runs the protocol models, `make sim` the testbench in
 the four-state simulator, `make review` the review bench, and
 `make layout-checks-bad`, `make netsim-faults-LEVEL`, `make layers-bad`,
 `make spares-bad`, `make respin-gates-bad`, `make equivalence-bad`,
-`make views-compare-bad`, `make drc-draws-bad`, `make timing-reports-bad`
-and `make metadata-bad` show the own checks failing on bad inputs. `make timing-reports` lists the
+`make views-compare-bad`, `make drc-draws-bad`, `make timing-reports-bad`,
+`make metadata-bad` and `make latency-bad` show the own checks failing on bad inputs. `make timing-reports` lists the
 hold cells on the top's worst setup paths with the hold check each one
 serves, and the top's clock tree by region and unit with the derates' cost;
 `make hold-insertion` replays the route stage's repairs to show where those
 hold cells came from (run 023).
+
+`make latency` runs three bench runs (`workload` at an 8-cycle L2 round
+trip, `fills` and `miss_storm`) with a passive probe
+(`tests/latency/rop_latency_probe.sv`) bound into the testbench, on the
+release RTL and on the 1100 MHz grade's, and fails unless every pipeline
+latency that the probe measures is the same on both: the hit path, the fill
+path to each slice, the same-pixel forward, the distributor's path, spacing
+and buffer, and the slice's ready window. The figures are in
+`build/latency/`.
 
 The project needs the machine's sign-off command `signoff` (only its SIGNOFF
 PASS is a sign-off), the synthesis, layout, simulation and equivalence tools

@@ -637,6 +637,10 @@ equivalence: $(EQUIV)/job.yaml
 # equivalence-bad
 include tools/equivalence.mk
 
+# Reads by a variable index that can pass the end of their array, in each
+# level's RTL, and the bad input index-reads-bad
+include tools/reads.mk
+
 # SIMULATION
 # Every run of the bench, four-state, on the RTL with the project's own
 # macro and clock-gate models

@@ -171,6 +171,7 @@ Listed weaknesses and items not covered:
 | `constraints/` | SDC by level and mode; `respin/` holds revision B's own |
 | `flow/` | one layout script per stage, with per-level settings, and the respin's ECO stages |
 | `eco/` | revision B's patches to the RTL and the tests, and the cells of each change |
+| `grade1100/` | the 1100 MHz grade's own patches to the RTL, applied after revision B's |
 | `scripts/` | the project's own checks on layouts, the layer comparison, the spare report, the bump feed points and the drop map |
 | `tools/` | the tool layer: commands, synthesis script, layout options, equivalence jobs |
 | `signoff/` | sign-off configurations of both revisions and the locked limits, the 1100 MHz grade's too |
@@ -227,8 +228,11 @@ sha256. `make model` runs the protocol models, `make sim` the testbench in
 the four-state simulator, `make review` the review bench, and
 `make layout-checks-bad`, `make netsim-faults-LEVEL`, `make layers-bad`,
 `make spares-bad`, `make respin-gates-bad`, `make equivalence-bad`,
-`make views-compare-bad`, `make drc-draws-bad`, `make timing-reports-bad`
-and `make metadata-bad` show the own checks failing on bad inputs. `make timing-reports` lists the
+`make views-compare-bad`, `make drc-draws-bad`, `make timing-reports-bad`,
+`make metadata-bad` and `make index-reads-bad` show the own checks failing on
+bad inputs. `make index-reads` lists every read by a variable index that can
+pass the end of its array in each level's RTL; the release's top still has
+fifteen, in the encoder, and the 1100 MHz grade's patch removes them. `make timing-reports` lists the
 hold cells on the top's worst setup paths with the hold check each one
 serves, and the top's clock tree by region and unit with the derates' cost;
 `make hold-insertion` replays the route stage's repairs to show where those

@@ -803,7 +803,7 @@ signoff:
 GRADE_SIGNOFF_STEPS := grade-files-check signoff-rop_slice signoff-rop_top layout-checks \
 	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
 	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top \
-	equivalence-rop_slice equivalence-rop_top spares-rop_slice spares-rop_top
+	equivalence-rop_slice equivalence-rop_top spares-rop_slice spares-rop_top index-reads latency
 
 .PHONY: signoff-1100 grade-files-check
 signoff-1100:

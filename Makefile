@@ -566,6 +566,35 @@ views-compare-bad: $(call top_views,rop_top) $(SLICE_VIEWS)
 	  echo "bad input: the view comparison failed on the slice against the top, as it must: $$(tail -n 1 $(BAD)/views_compare.txt)"; \
 	fi
 
+# PIN COMPARISON
+# A grade's top must drop into the release's floorplan: the same outline, and
+# every pin shape on the same layer and in the same place. Either LEF may be
+# named, such as another build's.
+PINS_RELEASE ?= build/rop_top/views/rop_top.lef
+PINS_GRADE ?= build/grade1100/rop_top/views/rop_top.lef
+PINS_REPORT ?= build/pins/compare.txt
+
+.PHONY: pins-compare pins-compare-bad
+pins-compare:
+	@mkdir -p $(dir $(PINS_REPORT))
+	@python3 scripts/compare_pins.py $(PINS_RELEASE) $(PINS_GRADE) > $(PINS_REPORT) \
+	  || { head -n 20 $(PINS_REPORT); echo "pins: $(PINS_GRADE) against $(PINS_RELEASE) FAILED, see $(PINS_REPORT)"; exit 1; }
+	@echo "pins: $(PINS_GRADE) against $(PINS_RELEASE): $$(tail -n 1 $(PINS_REPORT) | cut -d ' ' -f 2-)"
+
+# The comparison fails on copies of the release's LEF with one pin shape moved
+# by a track and one pin on another layer, and on a missing LEF
+pins-compare-bad:
+	@mkdir -p $(BAD)/pins
+	@for case in 'moved|--pin clk --move 0.144' 'layer|--pin ctl_araddr[0] --layer M6' 'missing|'; do \
+	  IFS='|' read -r name edit <<< "$$case"; \
+	  copy=$(BAD)/pins/$$name.lef; rm -f $$copy; \
+	  if [ -n "$$edit" ]; then python3 tests/cases/lef_pin_edit.py $$edit $(PINS_RELEASE) $$copy; fi; \
+	  if python3 scripts/compare_pins.py $(PINS_RELEASE) $$copy > $(BAD)/pins/$$name.txt; then \
+	    echo "bad input: the pin comparison passed $$copy"; cat $(BAD)/pins/$$name.txt; exit 1; \
+	  fi; \
+	  echo "bad input: the pin comparison failed on $$copy, as it must:"; cat $(BAD)/pins/$$name.txt; \
+	done
+
 # DRC DRAWS
 # The sign-off's DRC checks a draw of the die's 10 um windows (36 of them or a
 # fifth, whichever is more). Further draws on revision B's masks, the ones that

@@ -595,6 +595,58 @@ pins-compare-bad:
 	  echo "bad input: the pin comparison failed on $$copy, as it must:"; cat $(BAD)/pins/$$name.txt; \
 	done
 
+# PLACED IR DROP
+# The static drop of a level's placement, before its tree and routing, with
+# the limit, macro power and feed points of its sign-off configuration, at
+# the corner of the sign-off's power check. A placement from before the tree
+# stage gets a trial tree in the session. Registers and ports switch as in
+# the release's sign-off run of the level (PLACED_IR_ACTIVITY), and the top
+# takes each slice's power from the slice's own estimate, so
+# placed-ir-rop_slice runs first. The placement is read from PLACED_IR_FROM
+# as it stands; nothing is built.
+PLACED_IR_STAGE ?= 4_place_detail
+PLACED_IR_CORNER ?= typical
+PLACED_IR_FROM ?= $(BUILD)
+PLACED_IR_ACTIVITY ?= build/signoff
+PLACED_IR_OUT ?= $(BUILD)
+placed_ir_out = $(PLACED_IR_OUT)/$(1)/placed_ir/$(PLACED_IR_STAGE)_$(PLACED_IR_CORNER)
+PLACED_IR_SLICE_POWER ?= $(call placed_ir_out,rop_slice)/summary.txt
+placed_ir_config = $(or $(PLACED_IR_CONFIG),signoff/$(1)$(DESIGN_SUFFIX).toml)
+placed_ir_tree = $(if $(filter 2_% 3_% 4_%,$(PLACED_IR_STAGE)),trial,built)
+placed_ir_variables = LEVEL=$(1) RESULTS=$(2) THREADS=$(THREADS) ODB=$(PLACED_IR_FROM)/$(1)/pnr/$(PLACED_IR_STAGE).odb \
+	CORNER=$(PLACED_IR_CORNER) TREE=$(placed_ir_tree) LIMIT_PCT=$$LIMIT_PCT MACRO_MW="$$MACRO_MW" SOURCES=$$sources \
+	ACTIVITY_FILE=$(PLACED_IR_ACTIVITY)/$(1)/activity/activity.tcl SLICE_VIEWS=$(PLACED_IR_FROM)/rop_slice/views \
+	LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
+
+.PHONY: $(foreach level,$(LEVELS),placed-ir-$(level)) placed-ir-bad
+$(foreach level,$(LEVELS),placed-ir-$(level)): THREADS := 4
+$(foreach level,$(LEVELS),placed-ir-$(level)): placed-ir-%:
+	@out=$(call placed_ir_out,$*); mkdir -p $$out; rm -f $$out/summary.txt; \
+	python3 scripts/ir_settings.py $(call placed_ir_config,$*) --sources $$out/sources.txt \
+	  $(if $(filter rop_top,$*),--block rop_slice=$(PLACED_IR_SLICE_POWER)) > $$out/settings.sh; \
+	. $$out/settings.sh; sources=$$(if [ -s $$out/sources.txt ]; then echo $$out/sources.txt; fi); \
+	echo "placed ir: $* $(PLACED_IR_STAGE) at $(PLACED_IR_CORNER), from $(PLACED_IR_FROM)"; \
+	( $(call layout_script,scripts/placed_ir.tcl,$$out/placed_ir.log,$(call placed_ir_variables,$*,$$out)) ) > $$out/messages.txt \
+	  || { if [ -s $$out/summary.txt ]; then cat $$out/summary.txt; fi; grep -h '^Error' $$out/messages.txt || true; exit 1; }; \
+	cat $$out/summary.txt
+
+# The check fails on a missing placement, on a missing activity file, and on
+# the slice's placement under a limit tightened to 0.5%
+placed-ir-bad:
+	@mkdir -p $(BAD)/placed_ir
+	@printf 'include = "signoff/rop_slice$(DESIGN_SUFFIX).toml"\n\n[limits]\nir_drop_pct = 0.5\n' > $(BAD)/placed_ir/tight.toml
+	@for case in "missing|PLACED_IR_FROM=$(BAD)/placed_ir/none|no database" \
+	             "activity|PLACED_IR_ACTIVITY=$(BAD)/placed_ir/none|no activity file" \
+	             "limit|PLACED_IR_CONFIG=$(BAD)/placed_ir/tight.toml|over the limit"; do \
+	  IFS='|' read -r name setting expected <<< "$$case"; \
+	  if $(MAKE) --no-print-directory placed-ir-rop_slice $$setting PLACED_IR_OUT=$(BAD)/placed_ir/$$name > $(BAD)/placed_ir/$$name.txt 2>&1; then \
+	    echo "bad input: placed ir passed with $$setting"; cat $(BAD)/placed_ir/$$name.txt; exit 1; \
+	  fi; \
+	  grep -q "$$expected" $(BAD)/placed_ir/$$name.txt \
+	    || { echo "bad input: placed ir failed with $$setting, but not with '$$expected'"; cat $(BAD)/placed_ir/$$name.txt; exit 1; }; \
+	  echo "bad input: placed ir failed with $$setting, as it must:"; grep '^Error\|^FAIL' $(BAD)/placed_ir/$$name.txt; \
+	done
+
 # DRC DRAWS
 # The sign-off's DRC checks a draw of the die's 10 um windows (36 of them or a
 # fifth, whichever is more). Further draws on revision B's masks, the ones that

@@ -220,6 +220,22 @@ each level of revision B, each in its own folder, and lists every draw's
 windows and markers (about 10 minutes a draw for the slice and an hour for
 the top on 8 threads).
 
+For the 1100 MHz grade, `make pins-compare` holds the grade's top abstract
+(`build/grade1100/rop_top/views/rop_top.lef`) to the release's: the same
+outline, and every pin with the same direction, use and shapes, each on the
+same layer and rectangle (`PINS_RELEASE` and `PINS_GRADE` may name another
+build's files). `make GRADE=1100 placed-ir-LEVEL` estimates a level's power
+and static drop on its detailed placement, before the tree and routing,
+against the level's sign-off limit. It builds a trial clock tree in its
+session, takes the switching of registers, clock gates and ports from the
+release's sign-off workload run, adds the macros' own power and feeds the
+grid where the sign-off does, at the sign-off's typical corner. On the
+release slice's placement it reads 85.1 mW and 0.82% (VDD) where the sign-off
+read 84.6 mW and 0.80% on the routed slice (run 025). At the top the two
+disagree: 2.83% against 1.49% on the routed top, from the drop that the
+layout tool finds at the register files of the encoder, so the top's figure
+is no estimate of the sign-off's.
+
 `make handoff` packs each level and revision (GDS, DEF, LEF, Liberty and
 SPEF at each corner, the final netlist, the constraints of each mode) into
 `build/handoff/` with a manifest of each file's source stage, commit and
@@ -227,9 +243,10 @@ sha256. `make model` runs the protocol models, `make sim` the testbench in
 the four-state simulator, `make review` the review bench, and
 `make layout-checks-bad`, `make netsim-faults-LEVEL`, `make layers-bad`,
 `make spares-bad`, `make respin-gates-bad`, `make equivalence-bad`,
-`make views-compare-bad`, `make drc-draws-bad`, `make timing-reports-bad`
-and `make metadata-bad` show the own checks failing on bad inputs. `make timing-reports` lists the
-hold cells on the top's worst setup paths with the hold check each one
+`make views-compare-bad`, `make drc-draws-bad`, `make timing-reports-bad`,
+`make metadata-bad`, `make pins-compare-bad` and `make placed-ir-bad` show
+the own checks failing on bad inputs. `make timing-reports` lists the hold
+cells on the top's worst setup paths with the hold check each one
 serves, and the top's clock tree by region and unit with the derates' cost;
 `make hold-insertion` replays the route stage's repairs to show where those
 hold cells came from (run 023).

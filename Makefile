@@ -439,7 +439,7 @@ spares-bad: $(BUILD)/rop_slice/pnr/6_final.def
 # database in memory, and reports the chains' endpoints at each step.
 TIMING_REPORTS := $(BUILD)/timing_reports
 REPORT_ODB ?= $(BUILD)/rop_top/pnr/6_final.odb
-REPORT_PARASITICS ?= $(BUILD)/signoff/rop_top/parasitics
+REPORT_PARASITICS ?= build/signoff/rop_top$(DESIGN_SUFFIX)/parasitics
 REPORT_LAYOUT_PARASITICS ?= $(BUILD)/rop_top/pnr/6_final.spef
 REPORT_SLICE_VIEWS ?= $(BUILD)/rop_slice/views
 REPORT_ENDPOINTS ?= 50
@@ -447,7 +447,7 @@ REPORT_ENDPOINTS ?= 50
 # $(call report_run,KIND,MODE,PARASITICS,OUT,VARIABLES)
 report_run = mkdir -p $(4); \
 	( $(call layout_script,scripts/hold_chains_clock_depth.tcl,$(4)/session.log,REPORT=$(1) MODE=$(2) \
-	  ODB=$(REPORT_ODB) PARASITICS=$(3) SLICE_VIEWS=$(REPORT_SLICE_VIEWS) ENDPOINT_COUNT=$(REPORT_ENDPOINTS) \
+	  ODB=$(REPORT_ODB) PARASITICS=$(3) SLICE_VIEWS=$(REPORT_SLICE_VIEWS) ENDPOINT_COUNT=$(REPORT_ENDPOINTS) FUNC_SDC_DIR=$(CHECK_FUNC_SDC_DIR) \
 	  REPORTS=$(4) $(5)) ) > $(4)/messages.txt \
 	  || { grep -h '^Error' $(4)/messages.txt; echo "FAIL report $(1) $(2), see $(4)/session.log"; exit 1; }; \
 	cat $(4)/summary.txt

@@ -81,7 +81,7 @@ if {$mode eq "layout"} {
 if {$mode eq "shift"} {
   read_sdc $root/constraints/rop_top_shift.sdc
 } else {
-  read_sdc $root/constraints/rop_top.sdc
+  read_sdc $root/[setting FUNC_SDC_DIR constraints]/rop_top.sdc
 }
 set_propagated_clock [all_clocks]
 if {$mode eq "layout"} {

@@ -23,7 +23,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 # LAYOUT
 # $(call layout,LEVEL,STAGE,RESULTS,NETLIST)
 # A stage script reads $$RESULTS/PREV.odb and writes $$RESULTS/STAGE.odb.
-LAYOUT_OPTIONS := tools/layout_options.tcl
+LAYOUT_OPTIONS := tools/layout_options$(if $(GRADE),_$(GRADE)).tcl
 layout = LEVEL=$(1) RESULTS=$(3) NETLIST=$(4) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(3)/$(2).log flow/$(2).tcl > /dev/null 2>&1 \
 	|| { tail -n 40 $(3)/$(2).log; exit 1; }

@@ -55,7 +55,7 @@ $(BUILD)/designs.mk: $(foreach level,$(LEVELS),designs/$(level)$(DESIGN_SUFFIX).
 # Files that every layout stage of a level reads besides its own script;
 # the stages name the other scripts that they source
 flow_common = flow/common.tcl flow/settings/$(1).tcl $(wildcard constraints/*.sdc) $(LAYOUT_OPTIONS) \
-	$(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl $(wildcard constraints/grade$(GRADE)/*.sdc))
+	$(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl $(wildcard constraints/grade$(GRADE)/*.sdc) $(wildcard grade$(GRADE)/$(1)_*.tsv))
 
 # STAMPS
 # A stamp holds the sha256 of a step's inputs and its command. It is rewritten
@@ -499,7 +499,7 @@ timing-reports-bad:
 # with a manifest of every file's source, stage, commit and sha256. The
 # manifest's commit is the checkout that packed the folder, marked dirty when
 # it has changes.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := build/handoff
 HANDOFF_FOLDERS := rop_slice rop_top rop_slice_respin rop_top_respin
 handoff_level = $(patsubst %_respin,%,$(1))
 handoff_stage = $(if $(filter %_respin,$(1)),$(RESPIN_STAGE),6_final)
@@ -507,14 +507,18 @@ handoff_inputs = $(foreach type,gds def v,$(BUILD)/$(1)/pnr/$(call handoff_stage
 	$(BUILD)/$(1)/views/$(call handoff_level,$(1)).lef \
 	$(foreach suffix,SS TT FF,$(BUILD)/$(1)/views/$(call handoff_level,$(1))_$(suffix).lib)
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_FOLDERS))
-handoff: $(addprefix handoff-,$(HANDOFF_FOLDERS))
+.PHONY: handoff handoff-1100 $(addprefix handoff-,$(HANDOFF_FOLDERS))
+handoff: $(addprefix handoff-,$(HANDOFF_FOLDERS)) handoff-1100
+
+# The 1100 MHz grade's two levels, in folders named after its sign-off names
+handoff-1100:
+	@$(MAKE) --no-print-directory GRADE=1100 handoff-rop_slice handoff-rop_top
 
 $(foreach folder,$(HANDOFF_FOLDERS),$(eval handoff-$(folder): $(call handoff_inputs,$(folder))))
 $(addprefix handoff-,$(HANDOFF_FOLDERS)): handoff-%:
-	@echo "handoff: $*"
-	@rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
-	@out=$(HANDOFF)/$*; level=$(call handoff_level,$*); stage=$(call handoff_stage,$*); \
+	@echo "handoff: $*$(DESIGN_SUFFIX)"
+	@rm -rf $(HANDOFF)/$*$(DESIGN_SUFFIX) && mkdir -p $(HANDOFF)/$*$(DESIGN_SUFFIX)
+	@out=$(HANDOFF)/$*$(DESIGN_SUFFIX); level=$(call handoff_level,$*); stage=$(call handoff_stage,$*); \
 	pnr=$(BUILD)/$*/pnr; views=$(BUILD)/$*/views; commit=$$(git describe --always --dirty --abbrev=12); \
 	pack() { \
 	  cp "$$2" "$$out/$$1" && \
@@ -538,7 +542,7 @@ $(addprefix handoff-,$(HANDOFF_FOLDERS)): handoff-%:
 	if [ "$*" != "$$level" ] && [ -f constraints/respin/$$level.sdc ]; then \
 	  pack $${level}_respin.sdc constraints/respin/$$level.sdc "constraints, func mode, revision B's own, read after the func mode's"; \
 	fi
-	@echo "handoff: $(HANDOFF)/$*, $$(($$(wc -l < $(HANDOFF)/$*/MANIFEST.tsv) - 1)) files in MANIFEST.tsv"
+	@echo "handoff: $(HANDOFF)/$*$(DESIGN_SUFFIX), $$(($$(wc -l < $(HANDOFF)/$*$(DESIGN_SUFFIX)/MANIFEST.tsv) - 1)) files in MANIFEST.tsv"
 
 # VIEW COMPARISON
 # Revision B's Liberty views against revision A's at each corner: every arc
@@ -884,7 +888,7 @@ signoff:
 GRADE_SIGNOFF_STEPS := grade-files-check signoff-rop_slice signoff-rop_top layout-checks \
 	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
 	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top \
-	equivalence-rop_slice equivalence-rop_top spares-rop_slice spares-rop_top index-reads latency
+	equivalence-rop_slice equivalence-rop_top spares-rop_slice spares-rop_top index-reads latency pins-compare
 
 .PHONY: signoff-1100 grade-files-check
 signoff-1100:
@@ -899,6 +903,12 @@ signoff-1100:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The grade top's pin table, from the release top's abstract
+.PHONY: grade-pin-table
+grade-pin-table: build/rop_top/views/rop_top.lef
+	@python3 scripts/pin_table.py $< --output grade1100/rop_top_pins.tsv \
+	  --source "the release top's abstract ($<, release 1.0.1)"
 
 # The grade's generated constraints, designs and configurations equal a
 # fresh generation from the release's

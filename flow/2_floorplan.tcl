@@ -261,71 +261,97 @@ source $flow_dir/pdn.tcl
 check_supplies floorplan
 
 # PINS
-# Every port goes to the edge of its prefix, or to the stretch of an edge that
-# its name is given. A port with no planned edge stops the flow.
-set die_size [dict create top $die_width bottom $die_width left $die_height right $die_height]
-set planned {}
-if {[info exists clock_port]} {
-  place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] \
-    -force_to_die_boundary
-  lappend planned $clock_port
-}
-# A stretch marked spread takes its bus bit by bit at equal steps, lowest bit
-# first, since nothing placed yet draws these pins to any point.
-foreach {prefix span} $pin_spans {
-  lassign $span edge from to spread
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match $prefix* $name] && $name ni $planned} {
-      lappend names $name
-    }
-  }
-  set length [dict get $die_size $edge]
-  if {$spread eq "spread"} {
-    set names [lsort -dictionary $names]
-    set count [llength $names]
-    for {set index 0} {$index < $count} {incr index} {
-      set along [expr {($from + ($to - $from) * ($index + 0.5) / $count) * $length}]
-      switch $edge {
-        left   { set location [list 0 $along]; set layer $pin_layer_horizontal }
-        right  { set location [list $die_width $along]; set layer $pin_layer_horizontal }
-        bottom { set location [list $along 0]; set layer $pin_layer_vertical }
-        top    { set location [list $along $die_height]; set layer $pin_layer_vertical }
-      }
-      place_pin -pin_name [lindex $names $index] -layer $layer -location $location -force_to_die_boundary
-    }
-  } else {
-    set_io_pin_constraint -pin_names $names \
-      -region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
-  }
-  lappend planned {*}$names
-}
-foreach {edge prefixes} $pin_edges {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || $name in $planned} {
+# A grade that must keep another build's pins names their table in its
+# settings: each port then takes its layer and rectangle from the table.
+if {[info exists pin_table]} {
+  set channel [open $pin_table]
+  set placed 0
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
       continue
     }
-    foreach prefix $prefixes {
-      if {[string match $prefix* $name]} {
-        lappend names $name
-        break
-      }
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: $name of the pin table is no port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $channel
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pins: [$bterm getName] is not in the pin table"
     }
   }
-  if {[llength $names] > 0} {
-    set_io_pin_constraint -pin_names $names -region $edge:*
+  puts "pins: $placed ports placed from [file tail $pin_table]"
+} else {
+  # Every port goes to the edge of its prefix, or to the stretch of an edge that
+  # its name is given. A port with no planned edge stops the flow.
+  set die_size [dict create top $die_width bottom $die_width left $die_height right $die_height]
+  set planned {}
+  if {[info exists clock_port]} {
+    place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list [expr {$die_width / 2}] 0] \
+      -force_to_die_boundary
+    lappend planned $clock_port
+  }
+  # A stretch marked spread takes its bus bit by bit at equal steps, lowest bit
+  # first, since nothing placed yet draws these pins to any point.
+  foreach {prefix span} $pin_spans {
+    lassign $span edge from to spread
+    set names {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $prefix* $name] && $name ni $planned} {
+        lappend names $name
+      }
+    }
+    set length [dict get $die_size $edge]
+    if {$spread eq "spread"} {
+      set names [lsort -dictionary $names]
+      set count [llength $names]
+      for {set index 0} {$index < $count} {incr index} {
+        set along [expr {($from + ($to - $from) * ($index + 0.5) / $count) * $length}]
+        switch $edge {
+          left   { set location [list 0 $along]; set layer $pin_layer_horizontal }
+          right  { set location [list $die_width $along]; set layer $pin_layer_horizontal }
+          bottom { set location [list $along 0]; set layer $pin_layer_vertical }
+          top    { set location [list $along $die_height]; set layer $pin_layer_vertical }
+        }
+        place_pin -pin_name [lindex $names $index] -layer $layer -location $location -force_to_die_boundary
+      }
+    } else {
+      set_io_pin_constraint -pin_names $names \
+        -region $edge:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
+    }
     lappend planned {*}$names
   }
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $planned} {
-    error "pins: [$bterm getName] has no planned edge"
+  foreach {edge prefixes} $pin_edges {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || $name in $planned} {
+        continue
+      }
+      foreach prefix $prefixes {
+        if {[string match $prefix* $name]} {
+          lappend names $name
+          break
+        }
+      }
+    }
+    if {[llength $names] > 0} {
+      set_io_pin_constraint -pin_names $names -region $edge:*
+      lappend planned {*}$names
+    }
   }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $planned} {
+      error "pins: [$bterm getName] has no planned edge"
+    }
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 
 # RESULT
 write_db $results/2_floorplan.odb

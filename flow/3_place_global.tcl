@@ -5,8 +5,35 @@ read_db $results/2_floorplan.odb
 read_constraints
 set_layers
 
+# PIN BANDS
+# A grade's settings may cap the cell density in the rows under a span of
+# pins, so that the pins' wires keep room to leave the edge. Spans are
+# fractions of the die's edge, as the pin spans are. The caps bind global
+# placement alone: the legalizer would count the endcaps under them as
+# misplaced.
+set pin_bands {}
+if {[info exists pin_band_blockages]} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  foreach {edge from to depth density} $pin_band_blockages {
+    if {$edge ne "top"} {
+      error "pin bands: only the top edge is handled, not $edge"
+    }
+    set x0 [expr {[$die xMin] / double($dbu) + $from * [$die dx] / double($dbu)}]
+    set x1 [expr {[$die xMin] / double($dbu) + $to * [$die dx] / double($dbu)}]
+    set y1 [expr {[$core yMax] / double($dbu)}]
+    set y0 [expr {$y1 - $depth}]
+    lappend pin_bands [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density]
+    puts [format "pin bands: %s edge, %.2f to %.2f um, %.2f um deep, at most %d%%" $edge $x0 $x1 $depth $density]
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+foreach band $pin_bands {
+  odb::dbBlockage_destroy $band
+}
 
 # SPARES AND SCAN
 source $flow_dir/spares.tcl

@@ -46,7 +46,7 @@ set_wire_rc -clock -layer M5
 report_clock_skew > $results/5_cts.skew.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}[layout_options repair]
-repair_timing -hold -hold_margin $hold_margin {*}[layout_options repair]
+repair_timing -hold -hold_margin $hold_margin {*}[layout_options repair] {*}[layout_options hold_repair]
 
 # LEGALIZATION
 detailed_placement

@@ -29,7 +29,7 @@ remove_fillers
 global_route -start_incremental
 source $flow_dir/clock_balance.tcl
 repair_timing -setup -setup_margin $eco_setup_margin {*}[layout_options repair]
-repair_timing -hold -hold_margin $eco_hold_margin {*}[layout_options repair]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[layout_options repair] {*}[layout_options hold_repair]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

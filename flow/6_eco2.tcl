@@ -45,7 +45,7 @@ if {[llength $shift_hold_inputs] > 0} {
   puts "shift hold: [llength $shift_inputs] inputs also count from clk's mean arrival"
 }
 repair_timing -setup -setup_margin $eco_setup_margin {*}[layout_options repair]
-repair_timing -hold -hold_margin $eco_hold_margin {*}[layout_options repair]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[layout_options repair] {*}[layout_options hold_repair]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

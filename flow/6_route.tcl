@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 read_constraints_on_wires
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}[layout_options repair]
-repair_timing -hold -hold_margin $hold_margin {*}[layout_options repair]
+repair_timing -hold -hold_margin $hold_margin {*}[layout_options repair] {*}[layout_options hold_repair]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/6_route.congestion_repaired.rpt

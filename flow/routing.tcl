@@ -4,8 +4,13 @@
 # CLOCK TREE AND REPAIR
 # Both levels build LVT trees; the margins are those that flat timing and the
 # final extraction were seen to take from a level's own figures.
-set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# A grade's settings may name other clock cells first.
+if {![info exists cts_root_buffer]} {
+  set cts_root_buffer BUFx12f_ASAP7_75t_L
+}
+if {![info exists cts_buffers]} {
+  set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
 # A level's settings may set its own margins and leaf clusters first: every ps of margin
 # pads the many short scan links between neighbouring flops.
 foreach {name value} {setup_margin 15 hold_margin 8 eco_setup_margin 10 eco_hold_margin 6

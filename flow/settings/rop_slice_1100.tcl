@@ -9,3 +9,10 @@ set constraints_dir [file normalize [file join $flow_dir .. constraints grade110
 # them in place on the paths that need them (Specification, Speed grade
 # 1100 MHz: within 28% of cells)
 set flavours {R L SL}
+
+# REPAIR
+# Hold repair pads only the ends that miss their margin (the grade's repair
+# options), so these margins are all that is kept in hand. Flat timing at
+# the top reads the slice's hold 4 to 6 ps worse than the slice alone.
+set hold_margin 10
+set eco_hold_margin 8

@@ -9,3 +9,32 @@ set constraints_dir [file normalize [file join $flow_dir .. constraints grade110
 # them in place on the paths that need them (Specification, Speed grade
 # 1100 MHz: within 28% of cells)
 set flavours {R L SL}
+
+# CLOCK TREE
+# SLVT buffers drive the tree, and the leaf clusters are a little wider than
+# the release's. At the tree stage the insertion fell from 450 to 402 ps at
+# most, with 1,961 buffers for 2,340 and 90 ps between registers for 101
+# (run 026), so the derate on the tree costs every path less.
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 20
+set cts_cluster_diameter 24
+
+# REPAIR
+# Hold repair pads only the ends that miss their margin (the grade's repair
+# options), so these margins are all that is kept in hand against the
+# sign-off's extraction and flat timing.
+set hold_margin 5
+set eco_hold_margin 4
+
+# PLACEMENT
+# The rows under the L2 pins keep room for the pins' wires. At 909 ps the
+# route stage's repairs filled them until detailed routing left 89
+# violations in the top rows there (run 026).
+set pin_band_blockages {top 0.80 1.00 6.48 40}
+
+# PINS
+# The grade drops into the release's floorplan, so every pin keeps the
+# release top's layer and rectangle (make pins-compare). The pin placer
+# would move them with the netlist.
+set pin_table [file join $flow_dir .. grade1100 rop_top_pins.tsv]

@@ -347,3 +347,73 @@ names the run record or test that answers it.
      - listed; launch and capture under one branch would give back about
        17 ps on the paths that share only the root buffer
      - run 023; ``make timing-reports``
+
+Review of the 1100 MHz speed grade
+----------------------------------
+
+The plan for the 1100 MHz grade was read against the requirements before
+its first layout. Each finding names the test or run that covers it on the
+grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - A stage added to S1, S4 or S5 makes the last quad that the fill stop
+       cannot block write in the same cycle as slice 0's first fill row, on
+       a bank that row 0 also writes, so one write is lost.
+     - high
+     - The grade keeps every latency of the release. RTL changes go inside
+       the existing stages; a stage that cannot be avoided is an
+       architecture change that derives the stop lead again.
+     - bench ``test=fills`` (fill-collision phase) with the write-port
+       assertion, on the grade's RTL (``make GRADE=1100 sim``) and its
+       netlists (sign-off gatesim of ``rop_slice_1100`` and
+       ``rop_top_1100``); ``make latency``, which compares the grade's hit,
+       fill, forward, distributor and ready-window latencies with the
+       release's, and ``make latency-bad``
+   * - 20
+     - A stage added to the blend lets a quad three behind a same-pixel
+       quad read its destination before the earlier write, and a tag
+       search split over two cycles counts one more quad in flight than
+       the ready window allows.
+     - high
+     - As for 19: the hold-back, replay spacing and ready window stay
+       derived from one unchanged latency.
+     - bench ``test=fills`` and ``test=miss_storm`` on the grade's RTL and
+       netlists; ``make latency`` (forward distance 3 to 4, distributor
+       hold-back of two quads, ready window as the release's); no latency
+       changed, so the pipeline model needs no new run
+   * - 21
+     - The IR headroom (22% in the slice, 33% at the top) may not cover the
+       faster clock, SLVT leakage and a stronger clock tree.
+     - medium
+     - Power estimated with the grade's SLVT cells and tree at the IR
+       check's corner, static IR on the placed design before routing, LVT
+       where it is enough, slice straps if needed.
+     - ``make GRADE=1100 placed-ir-rop_slice`` on the placed slice; the
+       sign-off power and ir checks of both grade levels
+   * - 22
+     - A grade built from revision A's function would drop the fill-reject
+       flag and Change 1's reserve entry.
+     - medium
+     - The grade's RTL is a copy of the base with the respin's patches
+       applied as logic, judged by revision B's testbench.
+     - the Change 1 and Change 2 tests of revision B's testbench (bench
+       ``test=queue_reserve`` in the slice's list, and ``test=codec``'s
+       fill-reject-flag phases) on the grade's RTL and netlists, in both
+       grade sign-off runs
+   * - 23
+     - One verdict for the repository would mark the release unsigned while
+       the grade closes.
+     - low
+     - Each product has its own target and verdict: ``make signoff`` for
+       revisions A and B, ``make signoff-1100`` for the grade; the grade's
+       misses stand in the pending list under its own names.
+     - the README's verdicts by product, each from its own clean run

@@ -1261,8 +1261,15 @@ Open items
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after
   ``rst_n``; released together, no four-state simulation can give the
   divider a known phase.
-* Thirteen reads in the encoder (grant, buffer, tiles and pack units) index
-  arrays of 3, 5 or 15 entries by pointers that the RTL does not keep in
-  range by construction, so an out-of-range read gives x in simulation and
-  any value in the netlist. The top's equivalence proof takes such an x as
-  any value (run 024); that every pointer stays in range is not proven.
+* In the release's RTL fifteen reads in the encoder (grant, buffer, tiles
+  and pack units) index arrays of 3 or 5 entries by pointers that the RTL
+  does not keep in range by construction, so an out-of-range read gives x
+  in simulation and any value in the netlist (``make index-reads``; the
+  synthesis findings name 13 of them, the first read of each array in a
+  module). The top's equivalence proof takes such an x as any value (run
+  024); that every pointer stays in range is not proven. The 1100 MHz
+  grade's RTL pads every such array to its pointer's codes, so none is
+  left there. The grade's top reference still holds x from the unused
+  defaults of if and case chains in other units (the L2 port, the status
+  unit, the fill controller and the metadata cache), which its proof also
+  takes as any value.

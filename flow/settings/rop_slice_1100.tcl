@@ -13,6 +13,7 @@ set flavours {R L SL}
 # REPAIR
 # Hold repair pads only the ends that miss their margin (the grade's repair
 # options), so these margins are all that is kept in hand. Flat timing at
-# the top reads the slice's hold 4 to 6 ps worse than the slice alone.
-set hold_margin 10
-set eco_hold_margin 8
+# the top reads the slice's hold 4 to 6 ps worse than the slice alone, and
+# the sign-off read 1.3 ps under the flow's final figure (run 027).
+set hold_margin 14
+set eco_hold_margin 12

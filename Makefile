@@ -393,10 +393,10 @@ spare_report = $(call layout_script,scripts/spare_report.tcl,$(2).log,LEVEL=$(1)
 
 .PHONY: $(foreach level,$(LEVELS),spares-$(level) spares-$(level)_respin)
 spares-rop_slice: $(BUILD)/rop_slice/pnr/6_final.def
-	@$(call spare_report,rop_slice,$(BUILD)/rop_slice/pnr/spares,$<,A,)
+	@$(call spare_report,rop_slice,$(BUILD)/rop_slice/pnr/spares,$<,$(if $(GRADE),$(GRADE)MHz,A),)
 
 spares-rop_top: $(BUILD)/rop_top/pnr/6_final.def $(BUILD)/rop_slice/views/rop_slice.lef
-	@$(call spare_report,rop_top,$(BUILD)/rop_top/pnr/spares,$<,A,$(word 2,$^))
+	@$(call spare_report,rop_top,$(BUILD)/rop_top/pnr/spares,$<,$(if $(GRADE),$(GRADE)MHz,A),$(word 2,$^))
 
 spares-rop_slice_respin: $(BUILD)/rop_slice_respin/pnr/$(RESPIN_STAGE).def
 	@$(call spare_report,rop_slice,$(BUILD)/rop_slice_respin/pnr/spares,$<,B,)
@@ -888,7 +888,7 @@ signoff:
 GRADE_SIGNOFF_STEPS := grade-files-check signoff-rop_slice signoff-rop_top layout-checks \
 	scan-shift-rop_slice scan-shift-rop_top xcheck-rop_slice xcheck-rop_top \
 	routedcheck-rop_slice routedcheck-rop_top picture-rop_slice picture-rop_top \
-	equivalence-rop_slice equivalence-rop_top spares-rop_slice spares-rop_top index-reads latency pins-compare
+	equivalence-rop_slice equivalence-rop_top spares-rop_slice spares-rop_top index-reads latency pins-compare-release
 
 .PHONY: signoff-1100 grade-files-check
 signoff-1100:
@@ -905,15 +905,42 @@ signoff-1100:
 	test $$failed -eq 0
 
 # The grade top's pin table, from the release top's abstract
+GRADE_PIN_SOURCE = the release top's abstract (build/rop_top/views/rop_top.lef, release 1.0.1)
 .PHONY: grade-pin-table
 grade-pin-table: build/rop_top/views/rop_top.lef
-	@python3 scripts/pin_table.py $< --output grade1100/rop_top_pins.tsv \
-	  --source "the release top's abstract ($<, release 1.0.1)"
+	@python3 scripts/pin_table.py $< --output grade1100/rop_top_pins.tsv --source "$(GRADE_PIN_SOURCE)"
+
+# The grade's pins against the release's: the release top is built (to its
+# views, without sign-off) where this checkout has not built it yet, the
+# committed pin table must equal a fresh one from its abstract, and the
+# grade top's abstract must equal the release's pin for pin
+.PHONY: pins-compare-release
+pins-compare-release:
+	@$(MAKE) --no-print-directory GRADE= build/rop_top/views/rop_top.lef
+	@mkdir -p build/pins
+	@python3 scripts/pin_table.py build/rop_top/views/rop_top.lef --output build/pins/rop_top_pins.tsv \
+	  --source "$(GRADE_PIN_SOURCE)" > /dev/null
+	@cmp -s build/pins/rop_top_pins.tsv grade1100/rop_top_pins.tsv \
+	  || { echo "pins: grade1100/rop_top_pins.tsv differs from a fresh table of the release top's abstract"; exit 1; }
+	@echo "pins: the committed pin table equals the release top's abstract"
+	@$(MAKE) --no-print-directory GRADE= pins-compare
 
 # The grade's generated constraints, designs and configurations equal a
 # fresh generation from the release's
 grade-files-check:
 	@python3 scripts/grade_files.py --check
+
+# The check fails on a copy of the grade's files with the clock period of one
+# constraints file edited
+.PHONY: grade-files-bad
+grade-files-bad:
+	@rm -rf $(BUILD)/bad/grade_files && mkdir -p $(BUILD)/bad/grade_files
+	@cp -r --parents constraints/grade1100 designs signoff $(BUILD)/bad/grade_files/
+	@sed -i 's/-period 909 /-period 910 /' $(BUILD)/bad/grade_files/constraints/grade1100/rop_top.sdc
+	@if python3 scripts/grade_files.py --check --against $(BUILD)/bad/grade_files > $(BUILD)/bad/grade_files.txt; then \
+	  echo "bad input: the grade files' check passed an edited period"; exit 1; \
+	fi
+	@echo "bad input: the grade files' check failed on an edited period, as it must: $$(grep '^FAIL' $(BUILD)/bad/grade_files.txt)"
 
 # CI
 CI_STEPS := reference function-rop_slice function-rop_top place-rop_slice equivalence \

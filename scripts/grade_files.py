@@ -86,10 +86,11 @@ def outputs():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare, write nothing")
+    parser.add_argument("--against", default=".", help="folder that holds the files to compare")
     args = parser.parse_args()
     stale = []
     for path, text in outputs():
-        target = pathlib.Path(path)
+        target = pathlib.Path(args.against) / path
         if args.check:
             if not target.exists() or target.read_text() != text:
                 stale.append(path)

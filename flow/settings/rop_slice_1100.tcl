@@ -17,3 +17,11 @@ set flavours {R L SL}
 # the sign-off read 1.3 ps under the flow's final figure (run 027).
 set hold_margin 14
 set eco_hold_margin 12
+
+# CLOCK TREE
+# SLVT buffers, as at the top: with an LVT tree here and an SLVT tree there
+# the two scaled apart across corners, and at FF the slices' registers stood
+# about 40 ps ahead of the top's, so that flat timing missed hold at the
+# top's inputs by 8 ps (run 027).
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -23,9 +23,10 @@ set cts_cluster_diameter 24
 # REPAIR
 # Hold repair pads only the ends that miss their margin (the grade's repair
 # options), so these margins are all that is kept in hand against the
-# sign-off's extraction and flat timing.
-set hold_margin 5
-set eco_hold_margin 4
+# sign-off's extraction and flat timing. With 5 and 4 ps the sign-off read
+# +3.1 ps at FF (run 027).
+set hold_margin 9
+set eco_hold_margin 8
 
 # PLACEMENT
 # The rows under the L2 pins keep room for the pins' wires. At 909 ps the

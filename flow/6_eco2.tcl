@@ -44,6 +44,17 @@ if {[llength $shift_hold_inputs] > 0} {
   set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $shift_inputs
   puts "shift hold: [llength $shift_inputs] inputs also count from clk's mean arrival"
 }
+# RESET INPUTS IN SHIFT
+# In shift the reset inputs pass their synchronizers and count from clk's
+# mean arrival like any other input, but the functional constraints give
+# them no hold check. A level's settings may name them here, so that their
+# hold in shift is repaired too.
+if {[info exists shift_hold_resets] && [llength $shift_hold_resets] > 0} {
+  set reset_inputs [get_ports $shift_hold_resets]
+  unset_path_exceptions -hold -from $reset_inputs
+  set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay $reset_inputs
+  puts "shift hold: [llength $reset_inputs] reset inputs also count from clk's mean arrival"
+}
 repair_timing -setup -setup_margin $eco_setup_margin {*}[layout_options repair]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[layout_options repair] {*}[layout_options hold_repair]
 set locked {}

@@ -21,6 +21,28 @@ rop_slice,setup_slack_ns,0.041508
 rop_slice,synth_cells,29986
 rop_slice,timed_endpoints,34282
 rop_slice,wire_length_um,330680
+rop_slice_1100,bench_blend_lanes,4
+rop_slice_1100,bench_cycles,20510
+rop_slice_1100,bench_evict_bytes_per_clock,32
+rop_slice_1100,bench_hit_end_ns,2234
+rop_slice_1100,bench_hit_pixels_per_clock,4
+rop_slice_1100,bench_hit_start_ns,1301
+rop_slice_1100,bench_l2_bytes_per_clock,62.42
+rop_slice_1100,bench_l2_lowest_at_latency,29
+rop_slice_1100,bench_miss_bytes_per_clock,64
+rop_slice_1100,bench_miss_start_ns,2256
+rop_slice_1100,cell_area_um2,5885.38
+rop_slice_1100,core_area_um2,14744.2
+rop_slice_1100,die_area_um2,15284.5
+rop_slice_1100,excepted_endpoints,0
+rop_slice_1100,exceptions,2
+rop_slice_1100,hold_slack_ns,0.009931
+rop_slice_1100,period_ns,0.909
+rop_slice_1100,power_mw,89.72
+rop_slice_1100,setup_slack_ns,0.034814
+rop_slice_1100,synth_cells,30280
+rop_slice_1100,timed_endpoints,34282
+rop_slice_1100,wire_length_um,330542
 rop_slice_respin,bench_blend_lanes,4
 rop_slice_respin,bench_cycles,20510
 rop_slice_respin,bench_evict_bytes_per_clock,32
@@ -67,6 +89,30 @@ rop_top,setup_slack_ns,0.048458
 rop_top,synth_cells,52780
 rop_top,timed_endpoints,75046
 rop_top,wire_length_um,1.0665e+06
+rop_top_1100,bench_blend_lanes,4
+rop_top_1100,bench_cycles,20510
+rop_top_1100,bench_evict_bytes_per_clock,32
+rop_top_1100,bench_hit_end_ns,2234
+rop_top_1100,bench_hit_pixels_per_clock,4
+rop_top_1100,bench_hit_start_ns,1301
+rop_top_1100,bench_l2_bytes_per_clock,62.42
+rop_top_1100,bench_l2_lowest_at_latency,29
+rop_top_1100,bench_miss_bytes_per_clock,64
+rop_top_1100,bench_miss_start_ns,2256
+rop_top_1100,cell_area_um2,13838.9
+rop_top_1100,core_area_um2,109656
+rop_top_1100,die_area_um2,111258
+rop_top_1100,excepted_endpoints,28
+rop_top_1100,exceptions,9
+rop_top_1100,hit_throughput_per_lane,1
+rop_top_1100,hold_slack_ns,0.004192
+rop_top_1100,max_delays_ns,0.5
+rop_top_1100,period_ns,0.909
+rop_top_1100,power_mw,435.712
+rop_top_1100,setup_slack_ns,0.020375
+rop_top_1100,synth_cells,53201
+rop_top_1100,timed_endpoints,75066
+rop_top_1100,wire_length_um,1.06334e+06
 rop_top_respin,bench_blend_lanes,4
 rop_top_respin,bench_cycles,20510
 rop_top_respin,bench_evict_bytes_per_clock,32

@@ -9,9 +9,12 @@ times. Both levels are delivered, each in two revisions: revision A is the
 base layout, and revision B is the respin, which differs from it only in V1
 and the layers above.
 
-These notes describe release 1.0.1 (commit 2f20573). Its figures come from
-the release run, one ``make signoff`` of every step from a clean checkout
-(run 025), whose figures equal run 024's.
+These notes describe release 1.1 (commit 095cb7c), which holds revisions A
+and B as released in 1.0.1 and the 1100 MHz grade. The release's figures
+come from ``make signoff`` of that commit from a clean checkout (run 029),
+whose figures equal runs 024 and 025; the grade's from
+``make signoff-1100`` of the same commit (run 030), whose figures equal run
+028's.
 
 Outline and pins
 ----------------
@@ -240,6 +243,69 @@ Software
 * A flush writes back every line and metadata word that is dirty when it
   starts. Software reads the surfaces only after ``FLUSH_DONE``.
 
+Speed grade 1100 MHz
+--------------------
+
+The 1100 MHz grade (``rop_top_1100`` with four ``rop_slice_1100``) drops into
+the place of ``rop_top``. It has revision B's function, and its ports,
+registers and latencies are those of the interface document.
+
+* Outline and pins are the release's: ``make pins-compare`` finds the grade
+  top's abstract equal to the release's in outline and in every pin's
+  direction, use, layer and rectangle (1,414 pins, 1,590 shapes). Power
+  pins and grid are the release's.
+* ``clk`` runs at 909 ps and ``ctl_clk``, still ``clk`` gated every second
+  cycle, at 1,818 ps (550 MHz). The control master moves with it: it runs
+  at 550 MHz from the same core clock and aligns to ``ctl_phase`` as in
+  Clocks.
+* The port budgets keep their absolute values: ``quad_`` 500 ps of 909,
+  ``l2_`` 400 ps of 909, ``ctl_`` 900 ps of 1,818, ``ctl_phase``,
+  ``scan_in`` and ``scan_out`` 500 ps of 909, and 4.0 ns of 10 ns in
+  ``shift``. The slices' ports keep 300 ps outside.
+* Both levels' clock trees are built from SLVT buffers, so the chip's
+  insertion delays below differ from the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - insertion delay to the registers
+     - SS
+     - TT
+     - FF
+   * - ``clk`` pin of ``rop_top_1100``, the top's and the slices' registers
+     - mean 332 ps (315 to 382 ps)
+     - mean 257 ps (243 to 307 ps)
+     - mean 218 ps (203 to 268 ps)
+   * - ``clk`` pin of ``rop_slice_1100``
+     - mean 219 ps (209 to 231 ps)
+     - mean 163 ps (155 to 172 ps)
+     - mean 135 ps (127 to 145 ps)
+
+The figures are flat across both levels for the top, on the sign-off
+command's extraction of the grade's final layouts (``make GRADE=1100
+clock-report``, run 028). The ``ctl_clk`` registers stand at a mean of
+335 ps (SS), 256 ps (TT) and 214 ps (FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, grade (release)
+     - ``rop_slice_1100``
+     - ``rop_top_1100``
+   * - power at the workload, TT
+     - 89.7 mW (84.6 mW)
+     - 435.7 mW with its four slices (409.3 mW)
+   * - static IR drop, against 1.0% and 2.0%
+     - 0.85% (0.80%)
+     - 1.59% on VDD, 1.55% on VSS (1.50%, 1.46%)
+   * - SLVT share of cells
+     - 5.0% (0%)
+     - 10.5%, the trees included (0%)
+
+The hand-off folders are ``build/handoff/rop_slice_1100`` and
+``build/handoff/rop_top_1100``, with the same files as the release's and
+the grade's functional constraints as ``LEVEL.sdc``.
+
 Hand-off views
 --------------
 
@@ -308,3 +374,186 @@ Estimates
   masks that ship, was checked in five further draws a level, with no
   marker outside the rules that stock blocks break; run 024 lists the
   windows that no draw reached.
+
+Building and checking
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``rtl/``
+     - RTL, one module per file: ``common/`` wrappers, ``slice/``, ``top/``
+   * - ``tb/``
+     - the self-checking testbench, the macro models and the pending list
+       of open sign-off items
+   * - ``model/``
+     - reference model and the Murphi protocol models
+   * - ``constraints/``
+     - SDC by level and mode; ``respin/`` holds revision B's own,
+       ``grade1100/`` the grade's functional constraints
+   * - ``flow/``
+     - one layout script per stage, per-level settings (the grade's in
+       ``settings/LEVEL_1100.tcl``), and the respin's ECO stages
+   * - ``eco/``
+     - revision B's patches to the RTL and the tests
+   * - ``grade1100/``
+     - the 1100 MHz grade's own RTL patch and the release top's pin table
+   * - ``scripts/``
+     - the project's own checks on layouts and RTL, and the generators of
+       the grade's files and pin table
+   * - ``tools/``
+     - the tool layer: commands, synthesis script, layout options,
+       equivalence jobs
+   * - ``signoff/``
+     - sign-off configurations of every product and the locked limits
+   * - ``designs/``
+     - design descriptions read by the sign-off command and make
+   * - ``runs/``
+     - the table of deciding runs, a record of each, and ``signoff.csv``
+   * - ``tests/``
+     - unit benches, netlist benches, the review bench, the latency probe,
+       bad inputs of own checks
+
+``make ci`` is the test command that CI runs: the reference model's tests,
+the function checks of both levels with the sign-off command (lock, design,
+bench, coverage, mutants), the slice's flow through global placement and the
+equivalence proof of that netlist, the early sign-off of both levels, the
+floorplan check, the review bench, and for the 1100 MHz grade the generated
+files against a fresh generation, the lock and design checks of both grade
+levels and the early check on the grade slice's synthesized netlist (about
+15 minutes).
+
+``make signoff`` rebuilds revisions A and B of both levels from the committed
+files to GDS (synthesis, floorplan, placement, clock tree, route, ECO rounds
+on extracted wires, final stage, GDS merge, views; then the respin's patched
+tree, synthesis, ECO stages, GDS and views), runs the sign-off command whole
+on ``rop_slice``, ``rop_top``, ``rop_slice_respin`` and ``rop_top_respin``
+under the release bars, and the project's own checks of both revisions: flat
+timing across the hierarchy in both modes at SS and FF, the clock and
+utilization report, the SLVT share, the scan shift through every chain, the
+four-state reset check, the floorplan check on both routed levels, the
+pictures, the respin's gate count and view comparison, the equivalence proof
+of every final netlist against its own RTL, the layer comparison between
+the revisions and the spare report.
+
+``make signoff-1100`` does the same for the 1100 MHz grade under
+``build/grade1100``: the generated files' check, both levels rebuilt from the
+grade's RTL copy, the sign-off command whole on ``rop_slice_1100`` and
+``rop_top_1100`` under the release bars, and the own checks of the grade's
+layouts, with the index-read check, ``make latency`` and
+``make pins-compare``. ``RECORD=1`` makes either target record its
+figures in ``runs/signoff.csv`` in place of the release bars, since the
+sign-off command takes only one of the two in a run. A top's sign-off run
+holds up to about 17 GB, so nothing large runs beside it on a 48 GB
+machine.
+
+Further targets:
+
+* ``make handoff`` packs every level and revision, the grade's two levels
+  too, with its manifest (Hand-off views).
+* ``make drc-draws`` runs five further draws of the sign-off's DRC windows
+  on each level of revision B.
+* ``make latency`` runs three bench runs (``workload`` at an 8-cycle L2
+  round trip, ``fills`` and ``miss_storm``) with a passive probe bound into
+  the testbench, on the release RTL and on the grade's, and fails unless
+  every pipeline latency that the probe measures is the same on both.
+* ``make pins-compare`` holds the grade top's abstract to the release's:
+  the same outline, and every pin with the same direction, use, layer and
+  rectangle.
+* ``make GRADE=1100 placed-ir-LEVEL`` estimates a level's power and static
+  drop on its detailed placement, before the tree and routing, against the
+  level's sign-off limit, at the sign-off's typical corner. On the release
+  slice's placement it reads 85.1 mW and 0.82% where the sign-off read
+  84.6 mW and 0.80% on the routed slice. At the top it reads 2.83% where the
+  sign-off read 1.49%, from the drop that the layout tool finds at the
+  encoder's register files, so the top's figure is no estimate of the
+  sign-off's.
+* ``make index-reads`` lists every read by a variable index that can pass
+  the end of its array in each level's RTL.
+* ``make timing-reports`` lists the hold cells on the top's worst setup
+  paths with the check each serves, and the top's clock tree by region;
+  ``make hold-insertion`` replays the route stage's repairs.
+* ``make model``, ``make sim`` and ``make review`` run the protocol models,
+  the testbench in the four-state simulator and the review bench.
+* Each own check fails on a bad input: ``make layout-checks-bad``,
+  ``netsim-faults-LEVEL``, ``layers-bad``, ``spares-bad``,
+  ``respin-gates-bad``, ``equivalence-bad``, ``views-compare-bad``,
+  ``drc-draws-bad``, ``timing-reports-bad``, ``metadata-bad``,
+  ``latency-bad``, ``index-reads-bad``, ``pins-compare-bad`` and
+  ``placed-ir-bad``.
+
+The project needs the machine's sign-off command ``signoff`` (only its
+SIGNOFF PASS is a sign-off), the synthesis, layout, simulation and
+equivalence tools named in the tool layer's notes, OpenROAD with its ASAP7
+platform (``$FLOW_HOME``), KLayout and its Python module (``$PYTHON_EXE``),
+Verilator, Python 3 and make. ``.ci/run`` installs the rest from Debian's
+packages. ``build/`` holds every result; each stage reruns when the content
+of its inputs changes, and every result is made again from the committed
+files.
+
+Weaknesses and items not covered
+--------------------------------
+
+Release (revisions A and B):
+
+* Hold chains at setup-critical D pins (run 023): of the 50 worst setup
+  endpoints of the top, 22 end in a chain of hold buffers at the D pin,
+  serving only that pin's check from a configuration register, and 20 of
+  them are needed by no check that sign-off times. Revisions A and B keep
+  them; the grade's hold repair pads only the ends that miss its margin.
+* Clock depth (run 023): the top's registers sit 9 to 13 buffers deep,
+  396 to 457 ps at SS, and the flat 5% derate costs a typical path about
+  22 ps.
+* The top's equivalence proof lets an x of the RTL take any value: fifteen
+  reads in the encoder can pass the end of an array of 3 or 5 entries. The
+  proofs list ``clk`` alone as a clock (``ctl_clk`` is made inside the top),
+  hold the scan controls at 0, and check no clock crossing.
+* Revision B's frozen tables name one base net a level (``_31348_`` in the
+  slice, ``net44946`` at the top) that gives a pin to the change and loses
+  the via on it; the GDS comparison shows every layer through M1 identical.
+* Revision B's flag takes its clear two ``clk`` cycles after the control
+  write changes it; revision B's constraints give that path two cycles, and
+  an assertion in the patched status unit holds the premise.
+* The release's slice hold buffers stay mostly on its port paths (991 of
+  1,285), whose budgets give every input a minimum delay of 0 from the mean.
+
+Every product:
+
+* The DRC covers sampled windows, and the draws favour windows with
+  standard cells: over the release run's draw and ten further draws of
+  revision B's slice, 46 of its 176 windows were checked by none (40 of
+  them over the register files); over seven draws of the top, 598 of its
+  1,134. The grade's layouts had the sign-off's own draw alone.
+* The top's four-state reset check releases ``ctl_rst_n`` eight cycles
+  after ``rst_n``: released together, no four-state simulation can give the
+  divider a known phase. In silicon the phase is set whenever ``ctl_rst_n``
+  rises in the same cycle as ``rst_n`` or later.
+* Power and IR drop are estimates: the memories' views are typical only and
+  the sign-off command draws each slice's power at its centre.
+* Beyond a 29-cycle L2 round trip the six tile reads limit the L2 figure
+  (61.74 bytes a clock at 32 cycles, 50.32 at 48).
+* The top's control draw of mutants catches 18 of 20 and its full draw 29
+  of 30, the slice's 20 of 20 and 28 of 30; the survivors change no port or
+  only delay an answer that no bound limits.
+* ``BLEND_LANES`` is built at 4 only; the RTL flags any other value.
+* The shift constraints leave out the removal check from the reset pins to
+  their synchronizers' stages, which ``scan_mode`` bypasses (a structural
+  argument, written beside the exception).
+
+The 1100 MHz grade:
+
+* The grade's top reference still holds x from unused defaults of if and
+  case chains in other units, which its equivalence proof takes as any
+  value.
+* ``make latency`` reads a few internal signals besides the ports, and
+  takes some extremes from one bench run only; a renamed signal stops it
+  rather than passing it.
+* The placed IR estimate at the top disagrees with the sign-off (2.99% on
+  the grade's placed top against the sign-off's figure on its routed top),
+  so the top's drop before routing is judged only by its ratio to the
+  release's (2.83% placed).
+* The grade's layouts ran the lever experiments of runs 026 and 027 at a
+  thread count other than the build's, so those figures carry the thread
+  count's noise.

@@ -1055,6 +1055,142 @@ The behaviour at the ports is in the Interface, section Respin (revision
 B), and the patches and the cells and nets of each layout change are in the
 notes Revision B changes.
 
+Speed grade 1100 MHz
+--------------------
+
+The block has a second product, the 1100 MHz speed grade (``rop_slice_1100``
+and ``rop_top_1100``): the same block at 909 ps at SS, with revision B's
+function in its RTL, the same outlines and the top's pins at the same
+places, so that it drops into the same GPU floorplan. Revisions A and B stay
+as released; the grade's RTL patches, constraints, settings and floorplan
+changes are files of its own, and ``make GRADE=1100`` builds it under
+``build/grade1100``.
+
+=======================  ================================  ================================
+item                     release                           grade
+=======================  ================================  ================================
+``clk``                  1.0 ns                            0.909 ns
+``ctl_clk``              2.0 ns                            1.818 ns, still ``clk`` over two
+function                 revision A; B by metal-only ECO   revision B's, in the RTL
+port budgets             ``quad_`` 500, ``l2_`` 400,       the same absolute values
+                         ``ctl_`` 900 ps of ``ctl_clk``
+latencies                hit 8 cycles, fill 9 to slice 0,  exactly the same
+                         forward in one, hold-back of two
+outlines and top pins    as released                       the same
+=======================  ================================  ================================
+
+Inside the top 0.909 ns leaves 379 ps after the ``quad_`` and ``ctl_phase``
+budgets and the uncertainty, 479 ps after ``l2_``, and 888 ps of
+``ctl_clk`` after ``ctl_``. Every ``ctl_`` output comes from a register, so
+no ``ctl_`` input reaches an output through logic alone.
+
+RTL
+~~~
+
+The grade's RTL is a copy of the base tree with the respin's patches applied
+as logic, then the grade's own patches (``grade1100/``). Its only patch pads
+the encoder's arrays of three slots and five entries to the codes of their
+pointers, so that every read is in range by construction (``make GRADE=1100
+index-reads``: 0 of 29 reads at the top). No register or cycle was added,
+so every latency of the table above holds, and ``make latency`` compares
+them with the release's from the bench: hit 8 cycles, fill 9, 8, 7 and 6
+cycles to slices 0 to 3, forward distance 3 to 4 quads, the distributor's
+path of 3 cycles and hold-back of two quads, and the slice's ready window.
+Change 2's clear reaches the fill-reject flag through ordinary logic in the
+grade, so its path from ``ctl_clk`` is timed in one ``clk`` cycle, without
+revision B's multicycle exception.
+
+Timing
+~~~~~~
+
+At 1.0 GHz the slice's worst path used about 958 ps and the top's about
+952 ps, with RVT and LVT cells alone, so each level needed about 50 ps back.
+The levers were judged in the plan's order at the tree stage, with the
+paths read (runs 026 to 028):
+
+* Hold repair pads only the ends that miss its margin. The release's repair
+  also padded ends that met it, and such chains stood at the D pins of
+  setup-critical paths (run 023). The margins are stated in the grade's
+  settings: 14 and 12 ps in the slice, since flat timing reads the slice's
+  hold 4 to 6 ps worse than the slice alone, and 9 and 8 ps at the top. At
+  the top's route stage the repair then adds 1,398 hold cells where the
+  release's kind of repair added 2,161.
+* Both levels' trees are built from SLVT buffers, the top's with leaf
+  clusters of 20 registers within 24 um. The two trees must be of one
+  threshold voltage: with an SLVT tree at the top and an LVT one in the
+  slices the trees scaled apart across corners, and at FF the slices'
+  registers stood about 40 ps ahead of the top's (run 027). At the top's
+  tree stage the largest insertion is 364 ps instead of 450, with 1,985
+  buffers instead of 2,340, up to 12 levels instead of 13, and 79 ps
+  between registers by the timer instead of 101.
+* Repair may swap RVT and LVT cells for SLVT ones of the same footprint on
+  the paths that need them. Synthesis still maps to RVT and LVT alone.
+* No RTL change was needed for timing.
+
+The top's second ECO round also repairs the hold in ``shift`` of
+``rst_n`` and ``ctl_rst_n``. In shift they pass their synchronizers'
+bypass and count from ``clk``'s mean arrival like any input, but the
+functional constraints give them no hold check, and flat timing found the
+path from ``ctl_rst_n`` to the divider's register 2.83 ps short at FF (run
+028).
+
+The worst setup paths at the top run from the ``quad_`` inputs into the
+distributor through hold buffers that the inputs' own hold checks need: the
+capture registers behind clock gates stand about 23 ps after the budget's
+reference pin at FF.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps both outlines, the macro placement and the power grid. The
+top's pins come from a table of the release top's abstract
+(``grade1100/rop_top_pins.tsv``, written by ``make grade-pin-table``), so the
+grade's abstract has every pin on the release's layer and rectangle
+(``make pins-compare``: 0 differences over 1,414 pins and 1,590 shapes).
+The slice's pins are placed by the pin placer, as in the release, and the
+top's do not depend on them.
+
+The rows under the L2 pins were the release's most crowded corner (140% in
+global route). At 909 ps the route stage's repairs filled them until
+detailed routing left 89 violations there (run 026). Global placement now
+holds the three rows under the L2 pins' span to 40% of cells, after which
+the top routed clean.
+
+Results
+~~~~~~~
+
+The figures come from the grade's signed layouts (run 028), which
+``make signoff-1100`` rebuilds and signs off again from a clean checkout
+(run 030).
+
+=====================================  ========================  ==========================
+figure                                 ``rop_slice_1100``        ``rop_top_1100``
+=====================================  ========================  ==========================
+setup at SS, hold at FF (sign-off)     +34.8 ps, +9.9 ps         +20.4 ps, +4.2 ps
+flat, setup at SS and hold at FF       both levels together      +20.34 ps, +3.50 ps
+clock latency, skew, port registers    218 ps, 22 ps, 9.2 ps     335 ps, 67 ps, 38.1 ps
+SLVT share of cells                    5.0%                      10.5%, the trees included
+power at the workload (TT)             89.7 mW                   435.7 mW with the slices
+static IR drop                         0.85%                     1.59% (VDD), 1.55% (VSS)
+=====================================  ========================  ==========================
+
+Both levels' static drop was estimated on the placed design before routing
+(``make GRADE=1100 placed-ir-LEVEL``): the slice read 0.87% against the
+release's 0.82% on its placement, the top 2.99% against the release's
+2.83%, a figure that the layout tool reads far above the sign-off's at the
+top (the release's routed top reads 1.50% at sign-off). Both grew by about
+6%, and the sign-off figures above confirm the headroom.
+
+The grade's synthesis maps each reset synchronizer's test-mode bypass
+(``scan_mode ? pin : stage 2``) into the divider's realign logic as an
+OA222 that keeps the mux's consensus term (the pin or not stage 2). With
+``scan_mode`` at 0 that term never changes the output, but it leaves a
+structural path from ``rst_n`` and ``ctl_rst_n`` to the divider's two
+registers, which the sign-off's crossings search reports. The grade's
+configuration lists those two crossings as scheme other, ahead of the reset
+entries, and the final netlist's equivalence proof, which holds the scan
+controls at 0, shows the divider's next state free of both pins.
+
 Verification
 ------------
 

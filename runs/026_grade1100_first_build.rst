@@ -35,22 +35,22 @@ Results
      - grade top, no encoder patch
      - grade top, encoder patch
    * - synthesis, worst slack before repair
-     - 
+     - not compared
      - -42.9 ps (S4 products)
      - -223.2 ps (distributor, fanout 110)
      - -184.9 ps
    * - detailed placement, setup (ideal clocks)
-     - 
+     - not compared
      - +23.1 ps
      - +61.8 ps
-     - 
+     - not recorded
    * - tree stage, setup / hold
-     - 
+     - not compared
      - +19.7 / +8.1 ps
      - +4.1 / +6.8 ps
      - +6.4 / +7.0 ps
    * - hold cells added at the tree stage and at route
-     - 
+     - not compared
      - 984 and 489
      - 3,556 and 3,144
      - 3,109 and 2,161
@@ -62,23 +62,23 @@ Results
    * - SLVT share of cells
      - 0%
      - 3.2% (1,160 of 36,492)
-     - 
-     - 
+     - not measured
+     - no final
    * - clock latency and skew (sign-off, SS)
      - 238 ps mean
      - 233 ps, skew 21 ps, port registers 7.7 ps from the mean
-     - 
-     - 
+     - not run
+     - not run
    * - power (sign-off, TT workload)
      - 84.6 mW
      - 89.9 mW (leakage 1.06 mW)
-     - 
-     - 
+     - not run
+     - not run
    * - static IR drop (sign-off)
      - 0.80%
      - 0.85%
-     - 
-     - 
+     - not run
+     - not run
 
 The grade slice's sign-off ran with ``--record`` (the record check is then
 not applicable) and passed every other check: setup +31.3 ps at SS, hold

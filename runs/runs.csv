@@ -40,3 +40,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 025_release_signoff,rop_top,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (2f20573): one make signoff of all 27 steps; SIGNOFF PASS under the release bars
 025_release_signoff,rop_slice_respin,6_final,39.1,0,13.5,0,0,8214,0.557 of core,release 1.0.1 (2f20573): one make signoff of all 27 steps; SIGNOFF PASS under the release bars
 025_release_signoff,rop_top_respin,6_final,48.5,0,9.7,0,0,77264,0.705 of core,release 1.0.1 (2f20573): one make signoff of all 27 steps; SIGNOFF PASS under the release bars
+026_grade1100_first_build,rop_slice_1100,6_final,31.3,0,13.4,0,0,8196,0.556 of core,grade 1100 first build with SLVT on repair alone; SIGNOFF PASS with --record
+026_grade1100_first_build,rop_top_1100,6_route,,,,1008 before its reroute,89 router violations,,,encoder patch in; detailed route left 89 violations under the L2 pins and extraction refused the layout
+027_grade1100_levers,rop_slice_1100,6_final,29.8,0,10.5,0,0,8150,0.555 of core,hold repair of missed ends and margins of 14 and 12 ps; SIGNOFF PASS with --record
+027_grade1100_levers,rop_top_1100,6_final,16.0,0,3.1,0,0,76926,0.703 of core,SLVT tree and pin table and density cap under the L2 pins; sign-off stopped after its timing; flat hold -8.19 ps at FF
+028_grade1100_signed_layout,rop_slice_1100,6_final,34.8,0,9.9,0,0,8132,0.555 of core,SLVT tree in the slice too; SIGNOFF PASS with --record
+028_grade1100_signed_layout,rop_top_1100,6_final,20.4,0,4.2,0,0,76850,0.703 of core,margins of 9 and 8 ps and the reset inputs' shift hold; crossings listed as other for the divider; figures of record

@@ -910,12 +910,14 @@ GRADE_PIN_SOURCE = the release top's abstract (build/rop_top/views/rop_top.lef, 
 grade-pin-table: build/rop_top/views/rop_top.lef
 	@python3 scripts/pin_table.py $< --output grade1100/rop_top_pins.tsv --source "$(GRADE_PIN_SOURCE)"
 
-# The grade's pins against the release's: the release top is built (to its
-# views, without sign-off) where this checkout has not built it yet, the
+# The grade's pins against the release's: the grade top's views and the
+# release top (to its views, without sign-off) are built where this checkout
+# has not built them yet, the
 # committed pin table must equal a fresh one from its abstract, and the
 # grade top's abstract must equal the release's pin for pin
 .PHONY: pins-compare-release
 pins-compare-release:
+	@$(MAKE) --no-print-directory GRADE=1100 build/grade1100/rop_top/views/rop_top.lef
 	@$(MAKE) --no-print-directory GRADE= build/rop_top/views/rop_top.lef
 	@mkdir -p build/pins
 	@python3 scripts/pin_table.py build/rop_top/views/rop_top.lef --output build/pins/rop_top_pins.tsv \

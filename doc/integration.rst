@@ -9,7 +9,7 @@ times. Both levels are delivered, each in two revisions: revision A is the
 base layout, and revision B is the respin, which differs from it only in V1
 and the layers above.
 
-These notes describe release 1.1 (commit 095cb7c), which holds revisions A
+These notes describe release 1.1 (commit 8e9d24f), which holds revisions A
 and B as released in 1.0.1 and the 1100 MHz grade. The release's figures
 come from ``make signoff`` of that commit from a clean checkout (run 029),
 whose figures equal runs 024 and 025; the grade's from
@@ -311,7 +311,8 @@ Hand-off views
 
 ``make handoff`` builds every view and gathers each level and revision in a
 folder of its own under ``build/handoff``: ``rop_slice``, ``rop_top``,
-``rop_slice_respin`` and ``rop_top_respin``.
+``rop_slice_respin`` and ``rop_top_respin``, and the 1100 MHz grade's
+``rop_slice_1100`` and ``rop_top_1100`` (``make handoff-1100`` alone).
 
 .. list-table::
    :header-rows: 1

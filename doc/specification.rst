@@ -1387,11 +1387,11 @@ Open items
 * The surviving mutants that only delay (the metadata update wait, the flush
   mark) have no bound to be tested against. The top's control draw catches
   18 of 20 and its full draw 29 of 30, the slice's 20 of 20 and 28 of 30.
-* The metadata phases of ``evict`` came after the release run. They have
-  run on the RTL (``make function-rop_top``, ``make function-rop_slice``,
-  ``make sim``) and, through the sign-off's bench, gatesim and mutant checks,
-  on the release run's netlists of both revisions (run 025), but in no whole
-  sign-off run yet.
+* The metadata phases of ``evict`` came after release 1.0.1's run (run
+  025). Release 1.1's whole sign-off runs take them through the sign-off's
+  bench, gatesim and mutant checks: the grade's in run 030, and the
+  release's revision A in run 029, whose revision B steps had not ended
+  when this was written.
 * Blend-state writes during traffic and a flush during a reset are not yet
   tested at the slice.
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after

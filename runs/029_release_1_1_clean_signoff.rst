@@ -1,0 +1,73 @@
+029 Release 1.1: one clean run of make signoff
+==============================================
+
+``make signoff`` ran once from a clean checkout of 8e9d24f (release 1.1)
+with an empty build folder, on 8 threads, from 12:05 on 2026-12-21. It
+rebuilds revisions A and B of both levels from the released RTL, signs off
+all four under the release bars and runs the project's own checks. The
+grade's clean run (run 030) shared the machine with it until 12:57, and the
+CI run of 66a897b from 13:06 to 13:33.
+
+When this record was first written (14:45), revision A's sign-off runs,
+its own checks and the respin step had passed, with every figure equal to
+run 025's; revision B's steps were still running.
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: signoff-rop_slice passed in 1787 s
+   SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: signoff-rop_top passed in 7130 s
+   PASS flat func  slow setup    37.98 tns       0.00  hold    35.68 tns       0.00  across slices setup   101.44 hold    63.49  ps, propagated clocks
+   PASS flat func  fast setup   260.92 tns       0.00  hold     9.76 tns       0.00  across slices setup   313.72 hold    24.04  ps, propagated clocks
+   signoff: layout-checks passed in 141 s
+   signoff: respin passed in 194 s
+
+Steps
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - ``signoff-rop_slice`` (synthesis and layout to GDS included)
+     - 1,787 s
+   * - ``signoff-rop_top`` (synthesis and layout to GDS included)
+     - 7,130 s
+   * - ``layout-checks``, scan shift, four-state reset, routed floorplan
+       check and pictures of both levels
+     - 141, 8, 3, 16 and 42 s
+   * - ``respin`` (revision B of both levels)
+     - 194 s
+
+The first two steps took 1,787 and 7,130 s, against 999 and 3,891 s in run
+025 on an idle machine: the grade's run and then CI ran beside them.
+
+Results
+-------
+
+=============================  ==============  ==============
+figure                         ``rop_slice``   ``rop_top``
+=============================  ==============  ==============
+verdict, release bars          PASS, 29        PASS, 30
+setup slack, SS                +41.5 ps        +48.5 ps
+hold slack, FF                 +13.4 ps        +9.7 ps
+power at the workload, TT      84.6 mW         409.3 mW
+static IR drop                 0.80%           1.50%
+DRC: markers judged; stock     0; 18,044       0; 675,504
+mutants, full and control      28/30, 20/20    29/30, 18/20
+coverage, lines and branches   99.5%, 99.5%    99.1%, 98.2%
+=============================  ==============  ==============
+
+Revision A's flat timing across both levels gives func setup +37.98 ps at SS
+and hold +9.76 ps at FF, shift hold +35.68 ps at SS and +9.76 ps at FF, and
+the flat clock report gives ``clk`` a mean insertion of 404.47 ps at SS
+(384.53 to 445.54 ps) and 241.54 ps at FF, as in runs 024 and 025. The SLVT
+share is 0 of 36,022 cells at the slice and 0 of 95,331 at the top.
+``make views-compare`` gives ``quad_ready`` 0.01 ps at SS, the top's largest
+difference 2.88 ps and the slice's ``clk`` arcs 8.33 ps, as in run 025.
+
+The metadata phases of ``evict``, which came after run 025, ran here in the
+sign-off's bench, gatesim and mutant checks of every level that this run
+signed off.

@@ -27,6 +27,21 @@ the top's DRC and the last three steps.
    19 passed, 0 failed
    exit 0 after 9582 s
 
+An earlier attempt
+------------------
+
+A first clean run of ``make signoff-1100`` from 095cb7c, beside a clean
+``make signoff`` of the same commit, ended after 3,241 s with 17 of 19
+steps passed. The grade top's sign-off run was stopped by the machine
+running out of memory while the release's top sign-off ran beside it, and
+``pins-compare-release`` found no abstract of the grade's top, since no
+earlier step of the target writes it. 8e9d24f makes that step build the
+grade top's views first. The release run of 095cb7c ended with the machine
+before its top sign-off had finished. Since then the two products' top
+sign-off runs are never run at once: in this run and run 029, the release's
+slice step and top layout ran beside the grade's top DRC and last steps,
+and the release's top sign-off began after the grade's had ended.
+
 Steps
 -----
 

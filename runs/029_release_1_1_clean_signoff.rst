@@ -8,9 +8,10 @@ all four under the release bars and runs the project's own checks. The
 grade's clean run (run 030) shared the machine with it until 12:57, and the
 CI run of 66a897b from 13:06 to 13:33.
 
-When this record was first written (14:45), revision A's sign-off runs,
-its own checks and the respin step had passed, with every figure equal to
-run 025's; revision B's steps were still running.
+When this record was last written (15:25), revision A's sign-off runs, its
+own checks, the respin step, ``views-compare`` and revision B's slice
+sign-off run had passed, every figure equal to run 025's; revision B's top
+sign-off run had started at 15:14, and the steps after it had not run.
 
 .. code-block:: text
 
@@ -22,6 +23,9 @@ run 025's; revision B's steps were still running.
    PASS flat func  fast setup   260.92 tns       0.00  hold     9.76 tns       0.00  across slices setup   313.72 hold    24.04  ps, propagated clocks
    signoff: layout-checks passed in 141 s
    signoff: respin passed in 194 s
+   signoff: views-compare passed in 131 s
+   SIGNOFF PASS rop_slice_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: signoff-rop_slice_respin passed in 1685 s
 
 Steps
 -----
@@ -38,27 +42,31 @@ Steps
    * - ``layout-checks``, scan shift, four-state reset, routed floorplan
        check and pictures of both levels
      - 141, 8, 3, 16 and 42 s
-   * - ``respin`` (revision B of both levels)
-     - 194 s
+   * - ``respin`` (revision B of both levels), ``views-compare``
+     - 194 and 131 s
+   * - ``signoff-rop_slice_respin``
+     - 1,685 s
 
 The first two steps took 1,787 and 7,130 s, against 999 and 3,891 s in run
 025 on an idle machine: the grade's run and then CI ran beside them.
+Revision B's slice sign-off, alone on the machine, took 1,685 s against 962
+s in run 025 on the machine of that run.
 
 Results
 -------
 
-=============================  ==============  ==============
-figure                         ``rop_slice``   ``rop_top``
-=============================  ==============  ==============
-verdict, release bars          PASS, 29        PASS, 30
-setup slack, SS                +41.5 ps        +48.5 ps
-hold slack, FF                 +13.4 ps        +9.7 ps
-power at the workload, TT      84.6 mW         409.3 mW
-static IR drop                 0.80%           1.50%
-DRC: markers judged; stock     0; 18,044       0; 675,504
-mutants, full and control      28/30, 20/20    29/30, 18/20
-coverage, lines and branches   99.5%, 99.5%    99.1%, 98.2%
-=============================  ==============  ==============
+=============================  ==============  ==============  ====================
+figure                         ``rop_slice``   ``rop_top``     ``rop_slice_respin``
+=============================  ==============  ==============  ====================
+verdict, release bars          PASS, 29        PASS, 30        PASS, 30
+setup slack, SS                +41.5 ps        +48.5 ps        +39.1 ps
+hold slack, FF                 +13.4 ps        +9.7 ps         +13.5 ps
+power at the workload, TT      84.6 mW         409.3 mW        84.6 mW
+static IR drop                 0.80%           1.50%           0.80%
+DRC: markers judged; stock     0; 18,044       0; 675,504      0; 18,046
+mutants, full and control      28/30, 20/20    29/30, 18/20    28/30, 20/20
+coverage, lines and branches   99.5%, 99.5%    99.1%, 98.2%    99.5%, 99.5%
+=============================  ==============  ==============  ====================
 
 Revision A's flat timing across both levels gives func setup +37.98 ps at SS
 and hold +9.76 ps at FF, shift hold +35.68 ps at SS and +9.76 ps at FF, and

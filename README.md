@@ -56,6 +56,10 @@ Figures come from runs 025 (release, equal in run 029) and
 
 ## Open items
 
+* The release's clean run of release 1.1 (run 029) had passed revision A,
+  the respin step and revision B's slice when this README was written;
+  revision B's top sign-off and the checks after it had not ended. Run 025
+  signed off the same revision B, from the same RTL and flow.
 * The grade's two crossings from the reset pins to the clock divider are
   listed as scheme other: its synthesis kept a consensus term in the
   synchronizers' test-mode bypass, which the sign-off's structure search

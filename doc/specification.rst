@@ -1390,8 +1390,9 @@ Open items
 * The metadata phases of ``evict`` came after release 1.0.1's run (run
   025). Release 1.1's whole sign-off runs take them through the sign-off's
   bench, gatesim and mutant checks: the grade's in run 030, and the
-  release's revision A in run 029, whose revision B steps had not ended
-  when this was written.
+  release's revisions A and B's slice in run 029, which was stopped
+  during revision B's top sign-off; revision B's top has had them only
+  through the sign-off's checks run alone on run 025's layout.
 * Blend-state writes during traffic and a flush during a reset are not yet
   tested at the slice.
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after

@@ -8,10 +8,15 @@ all four under the release bars and runs the project's own checks. The
 grade's clean run (run 030) shared the machine with it until 12:57, and the
 CI run of 66a897b from 13:06 to 13:33.
 
-When this record was last written (15:25), revision A's sign-off runs, its
+When this record was last written (15:51), revision A's sign-off runs, its
 own checks, the respin step, ``views-compare`` and revision B's slice
-sign-off run had passed, every figure equal to run 025's; revision B's top
-sign-off run had started at 15:14, and the steps after it had not run.
+sign-off run had passed, every figure equal to run 025's. Revision B's top
+sign-off run, started at 15:14, had passed every check up to LVS and had
+drawn 18 of its 227 DRC windows; it and the steps after it (revision B's
+layout checks, the four-state reset check, the four final-netlist proofs,
+the layer and spare reports) were then stopped with the session, so the run
+did not end. The release's one complete clean run remains run 025, of
+release 1.0.1, whose RTL, constraints and flow defaults release 1.1 keeps.
 
 .. code-block:: text
 

@@ -17,13 +17,15 @@ four times, and `rop_top`, in three products:
 
 ## Verdicts
 
-Release 1.1 is commit 8e9d24f. Each product's verdict comes from its own
-clean run of that commit, with an empty build folder, on 8 threads.
+Release 1.1 is commit 8e9d24f. Each product's verdict comes from a clean
+run with an empty build folder, on 8 threads: the grade's and revision A's
+from that commit, revision B's from release 1.0.1 (run 025), since run 029
+was stopped during revision B's top sign-off.
 
 | product | sign-off names | verdict | run |
 |---|---|---|---|
 | release, revision A | `rop_slice`, `rop_top` | **signed off**: SIGNOFF PASS under the release bars, own checks pass | `make signoff`, run 029 |
-| release, revision B | `rop_slice_respin`, `rop_top_respin` | **signed off** in run 025 (release 1.0.1, the same RTL and flow); its steps of run 029 had not ended at this commit | `make signoff`, runs 025 and 029 |
+| release, revision B | `rop_slice_respin`, `rop_top_respin` | **signed off** in run 025 (release 1.0.1, the same RTL and flow); run 029 stopped during its top sign-off | `make signoff`, runs 025 and 029 |
 | 1100 MHz grade | `rop_slice_1100`, `rop_top_1100` | **signed off**: SIGNOFF PASS under the release bars, own checks pass | `make signoff-1100`, run 030 |
 
 The pending list (`tb/pending`) is empty.
@@ -51,15 +53,15 @@ The pending list (`tb/pending`) is empty.
 | testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | pass; top 29/30 and 18/20, slice 28/30 and 20/20; 99.1% and more | the same | pass; the same draws; the same coverage |
 | scan chains, four-state reset | shift end to end; outputs known | pass | pass | pass |
 
-Figures come from runs 025 (release, equal in run 029) and
+Figures come from runs 025 (release; equal in run 029 where it ran) and
 030 (grade); `runs/` holds each run's record and the table of runs.
 
 ## Open items
 
-* The release's clean run of release 1.1 (run 029) had passed revision A,
-  the respin step and revision B's slice when this README was written;
-  revision B's top sign-off and the checks after it had not ended. Run 025
-  signed off the same revision B, from the same RTL and flow.
+* The release's clean run of release 1.1 (run 029) passed revision A, the
+  respin step and revision B's slice, and was stopped during revision B's
+  top sign-off: one whole clean `make signoff` of release 1.1 is still to
+  run. Run 025 signed off the same revision B, from the same RTL and flow.
 * The grade's two crossings from the reset pins to the clock divider are
   listed as scheme other: its synthesis kept a consensus term in the
   synchronizers' test-mode bypass, which the sign-off's structure search

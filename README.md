@@ -24,7 +24,7 @@ was stopped during revision B's top sign-off.
 
 | product | sign-off names | verdict | run |
 |---|---|---|---|
-| release, revision A | `rop_slice`, `rop_top` | **signed off**: SIGNOFF PASS under the release bars, own checks pass | `make signoff`, run 029 |
+| release, revision A | `rop_slice`, `rop_top` | **signed off**: SIGNOFF PASS under the release bars, own checks pass (the final-netlist proofs, which come after revision B in the target, from run 025) | `make signoff`, runs 029 and 025 |
 | release, revision B | `rop_slice_respin`, `rop_top_respin` | **signed off** in run 025 (release 1.0.1, the same RTL and flow); run 029 stopped during its top sign-off | `make signoff`, runs 025 and 029 |
 | 1100 MHz grade | `rop_slice_1100`, `rop_top_1100` | **signed off**: SIGNOFF PASS under the release bars, own checks pass | `make signoff-1100`, run 030 |
 

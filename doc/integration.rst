@@ -11,11 +11,10 @@ and the layers above.
 
 These notes describe release 1.1 (commit 8e9d24f), which holds revisions A
 and B as released in 1.0.1 and the 1100 MHz grade. The release's figures
-come from ``make signoff`` of release 1.0.1 (run 025); the clean run of
-release 1.1 (run 029) repeated them for revision A and revision B's slice
-before it was stopped during revision B's top sign-off. The grade's come
-from ``make signoff-1100`` of release 1.1 (run 030), whose figures equal
-run 028's.
+come from the clean ``make signoff`` of release 1.1 (run 029), every one
+equal to release 1.0.1's (run 025). The grade's come from the clean
+``make signoff-1100`` of release 1.1 (run 030), whose figures equal run
+028's.
 
 Outline and pins
 ----------------

@@ -1291,9 +1291,11 @@ more than the design needs.
 
 The figures below come from release 1.0.1's run (run 025, one
 ``make signoff`` of commit 2f20573, whose figures equal run 024's) on the
-final layouts and their RTL. The two-state bench time and the mutants come
-from ``make function-rop_top`` and ``make function-rop_slice`` with the
-metadata phases of ``evict``, which came after that run.
+final layouts and their RTL; release 1.1's clean run (run 029, one
+``make signoff`` of commit 8e9d24f) gives the same figures. The two-state
+bench time and the mutants come from ``make function-rop_top`` and
+``make function-rop_slice`` with the metadata phases of ``evict``, which
+came after run 025.
 
 .. table:: Results on the current RTL
 
@@ -1387,12 +1389,6 @@ Open items
 * The surviving mutants that only delay (the metadata update wait, the flush
   mark) have no bound to be tested against. The top's control draw catches
   18 of 20 and its full draw 29 of 30, the slice's 20 of 20 and 28 of 30.
-* The metadata phases of ``evict`` came after release 1.0.1's run (run
-  025). Release 1.1's whole sign-off runs take them through the sign-off's
-  bench, gatesim and mutant checks: the grade's in run 030, and the
-  release's revisions A and B's slice in run 029, which was stopped
-  during revision B's top sign-off; revision B's top has had them only
-  through the sign-off's checks run alone on run 025's layout.
 * Blend-state writes during traffic and a flush during a reset are not yet
   tested at the slice.
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after

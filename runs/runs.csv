@@ -46,9 +46,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 027_grade1100_levers,rop_top_1100,6_final,16.0,0,3.1,0,0,76926,0.703 of core,SLVT tree and pin table and density cap under the L2 pins; sign-off stopped after its timing; flat hold -8.19 ps at FF
 028_grade1100_signed_layout,rop_slice_1100,6_final,34.8,0,9.9,0,0,8132,0.555 of core,SLVT tree in the slice too; SIGNOFF PASS with --record
 028_grade1100_signed_layout,rop_top_1100,6_final,20.4,0,4.2,0,0,76850,0.703 of core,margins of 9 and 8 ps and the reset inputs' shift hold; crossings listed as other for the divider; figures of record
-029_release_1_1_clean_signoff,rop_slice,6_final,41.5,0,13.4,0,0,8214,0.557 of core,clean make signoff at 8e9d24f; SIGNOFF PASS; equal to run 025
-029_release_1_1_clean_signoff,rop_top,6_final,48.5,0,9.7,0,0,77264,0.705 of core,clean make signoff at 8e9d24f; SIGNOFF PASS; equal to run 025
-029_release_1_1_clean_signoff,rop_slice_respin,6_final,39.1,0,13.5,0,0,8214,0.557 of core,clean make signoff at 8e9d24f; SIGNOFF PASS; equal to run 025
+029_release_1_1_clean_signoff,rop_slice,6_final,41.5,0,13.4,0,0,8214,0.557 of core,clean make signoff at 8e9d24f, second attempt; SIGNOFF PASS; equal to run 025
+029_release_1_1_clean_signoff,rop_top,6_final,48.5,0,9.7,0,0,77264,0.705 of core,clean make signoff at 8e9d24f, second attempt; SIGNOFF PASS; equal to run 025
+029_release_1_1_clean_signoff,rop_slice_respin,6_final,39.1,0,13.5,0,0,8214,0.557 of core,clean make signoff at 8e9d24f, second attempt; SIGNOFF PASS; equal to run 025
+029_release_1_1_clean_signoff,rop_top_respin,6_final,48.5,0,9.7,0,0,77264,0.705 of core,clean make signoff at 8e9d24f, second attempt; SIGNOFF PASS; 27 of 27 steps in 15103 s; equal to run 025
 030_grade1100_clean_signoff,rop_top_1100,6_final,,,,,,,,first attempt at 095cb7c: 17 of 19 steps in 3241 s; top sign-off stopped by the machine running out of memory beside the release top sign-off; no grade top abstract for the pin comparison
 030_grade1100_clean_signoff,rop_slice_1100,6_final,34.8,0,9.9,0,0,8132,0.555 of core,clean make signoff-1100 at 8e9d24f; SIGNOFF PASS; equal to run 028
 030_grade1100_clean_signoff,rop_top_1100,6_final,20.4,0,4.2,0,0,76850,0.703 of core,clean make signoff-1100 at 8e9d24f; SIGNOFF PASS; 19 of 19 steps in 9582 s; equal to run 028

@@ -17,15 +17,15 @@ four times, and `rop_top`, in three products:
 
 ## Verdicts
 
-Release 1.1 is commit 8e9d24f. Each product's verdict comes from a clean
-run with an empty build folder, on 8 threads: the grade's and revision A's
-from that commit, revision B's from release 1.0.1 (run 025), since run 029
-was stopped during revision B's top sign-off.
+Release 1.1 is commit 8e9d24f. Each product's verdict comes from one
+clean run of that commit with an empty build folder, on 8 threads: the
+release's from `make signoff` (run 029, 27 of 27 steps in 15,103 s), the
+grade's from `make signoff-1100` (run 030, 19 of 19 steps in 9,582 s).
 
 | product | sign-off names | verdict | run |
 |---|---|---|---|
-| release, revision A | `rop_slice`, `rop_top` | **signed off**: SIGNOFF PASS under the release bars, own checks pass (the final-netlist proofs, which come after revision B in the target, from run 025) | `make signoff`, runs 029 and 025 |
-| release, revision B | `rop_slice_respin`, `rop_top_respin` | **signed off** in run 025 (release 1.0.1, the same RTL and flow); run 029 stopped during its top sign-off | `make signoff`, runs 025 and 029 |
+| release, revision A | `rop_slice`, `rop_top` | **signed off**: SIGNOFF PASS under the release bars, own checks pass | `make signoff`, run 029 |
+| release, revision B | `rop_slice_respin`, `rop_top_respin` | **signed off**: SIGNOFF PASS under the release bars, own checks pass | `make signoff`, run 029 |
 | 1100 MHz grade | `rop_slice_1100`, `rop_top_1100` | **signed off**: SIGNOFF PASS under the release bars, own checks pass | `make signoff-1100`, run 030 |
 
 The pending list (`tb/pending`) is empty.
@@ -39,7 +39,7 @@ The pending list (`tb/pending`) is empty.
 | hold slack, every mode and corner | met | slice +13.4 ps, top +9.7 ps | slice +13.5 ps, top +9.7 ps | slice +9.9 ps, top +4.2 ps |
 | flat timing across both levels, func and shift, SS and FF | met | setup +37.98 ps, hold +9.76 ps | the same | setup +20.34 ps, hold +3.50 ps |
 | final netlists equal to their RTL | proven | 1,709 and 2,967 compare points | the same | 1,709 and 2,967 |
-| port registers from the mean clock arrival | at most 50 ps | 39.6 ps | the same | 38.1 ps |
+| port registers from the mean clock arrival | at most 50 ps | 39.6 ps | 39.5 ps | 38.1 ps |
 | static IR drop | slice 1.0%, top 2.0% | 0.80%, 1.50% | 0.80%, 1.50% | 0.85%, 1.59% |
 | power at the workload (TT) | recorded | slice 84.6 mW, top 409.3 mW | the same | slice 89.7 mW, top 435.7 mW |
 | SLVT share of cells | at most 28% | 0%, 0% | 0%, 0% | 5.0%, 10.5% |
@@ -53,15 +53,12 @@ The pending list (`tb/pending`) is empty.
 | testbench, mutants, coverage | every run passes; 26 of 30 and 14 of 20; 90% | pass; top 29/30 and 18/20, slice 28/30 and 20/20; 99.1% and more | the same | pass; the same draws; the same coverage |
 | scan chains, four-state reset | shift end to end; outputs known | pass | pass | pass |
 
-Figures come from runs 025 (release; equal in run 029 where it ran) and
-030 (grade); `runs/` holds each run's record and the table of runs.
+Figures come from runs 029 (release, every figure equal to release
+1.0.1's run 025) and 030 (grade); `runs/` holds each run's record and the
+table of runs.
 
 ## Open items
 
-* The release's clean run of release 1.1 (run 029) passed revision A, the
-  respin step and revision B's slice, and was stopped during revision B's
-  top sign-off: one whole clean `make signoff` of release 1.1 is still to
-  run. Run 025 signed off the same revision B, from the same RTL and flow.
 * The grade's two crossings from the reset pins to the clock divider are
   listed as scheme other: its synthesis kept a consensus term in the
   synchronizers' test-mode bypass, which the sign-off's structure search

@@ -8,28 +8,32 @@
    input  wire [31:0]  quad_count,
    input  wire [31:0]  miss_count,
    input  wire [31:0]  fill_count,
-@@ -41,7 +42,8 @@
-   // events, one control cycle each
+@@ -42,7 +43,9 @@
    output reg          bs_write,
+   output reg  [3:0]   base_write,        // SURF_BASE or META_BASE of surface s
    output reg          flush_start,
 -  output reg          count_clear
 +  output reg          count_clear,
-+  output wire         reject_clear       // the core clock domain takes it on ctl_phase
++  output wire         reject_clear,      // the core clock domain takes it on ctl_phase
++  output wire         reject_clear_written
  );
  
    localparam [31:0] BLEND_CTRL_RESET  = 32'h0F00_1001;
-@@ -185,6 +187,10 @@
+@@ -186,6 +189,13 @@
        flush_done <= 1'b0;
    end
  
 +  // FILL REJECT CLEAR
-+  // The flag is a core clock register, so the write itself goes across
-+  assign reject_clear = write_status & write_data[3];
++  // The flag is a core clock register, so the write itself goes across. The
++  // write's own terms are control clock registers, and core_run, a core clock
++  // register, releases a write held through a core reset.
++  assign reject_clear_written = aw_taken & w_taken & (write_word == WORD_STATUS) & write_strobe[0] & write_data[3];
++  assign reject_clear = reject_clear_written & core_run;
 +
    // EVENTS TO THE CORE CLOCK DOMAIN
    always @(posedge ctl_clk) begin
      if (!rst_n) begin
-@@ -240,7 +246,7 @@
+@@ -243,7 +253,7 @@
          read_value = surf_base_word[read_word[2:1]];
      end else begin
        case (read_word)
@@ -40,15 +44,15 @@
          WORD_FILL_COUNT:  read_value = fill_count;
 --- a/rtl/top/rop_memory_side.v
 +++ b/rtl/top/rop_memory_side.v
-@@ -60,6 +60,7 @@
-   output wire          meta_flush_done,
+@@ -67,6 +67,7 @@
+   output wire          invalidate_busy,
    output wire          ev_miss,
    output wire          ev_fill,
 +  output wire          ev_reject,
    output reg           mem_busy
  );
  
-@@ -75,7 +76,6 @@
+@@ -82,7 +83,6 @@
    wire [1:0]   dec_row_slice;
    wire [4:0]   dec_row_line;
    wire [2:0]   dec_row_index;
@@ -56,7 +60,7 @@
    wire         bus_busy;
  
    rop_fill_bus u_fill_bus (
-@@ -220,7 +220,7 @@
+@@ -227,7 +227,7 @@
      .dec_row_slice (dec_row_slice),
      .dec_row_line  (dec_row_line),
      .dec_row_index (dec_row_index),
@@ -67,16 +71,17 @@
    // METADATA CACHE
 --- a/rtl/top/rop_top.v
 +++ b/rtl/top/rop_top.v
-@@ -156,6 +156,8 @@
+@@ -157,6 +157,9 @@
    wire         status_busy;
    wire         status_flushing;
    wire         flush_done_set;
 +  wire         status_reject;
 +  wire         reject_clear;
++  wire         reject_clear_written;
    wire [31:0]  quad_count;
    wire [31:0]  miss_count;
    wire [31:0]  fill_count;
-@@ -185,6 +187,7 @@
+@@ -186,6 +189,7 @@
      .status_busy     (status_busy),
      .status_flushing (status_flushing),
      .flush_done_set  (flush_done_set),
@@ -84,36 +89,38 @@
      .quad_count      (quad_count),
      .miss_count      (miss_count),
      .fill_count      (fill_count),
-@@ -195,7 +198,8 @@
-     .meta_base       (meta_base),
+@@ -197,7 +201,9 @@
      .bs_write        (bs_write),
+     .base_write      (base_write),
      .flush_start     (flush_start),
 -    .count_clear     (count_clear)
 +    .count_clear     (count_clear),
-+    .reject_clear    (reject_clear)
++    .reject_clear    (reject_clear),
++    .reject_clear_written (reject_clear_written)
    );
  
    // The core takes the control events only while the control domain runs.
-@@ -295,6 +299,7 @@
+@@ -312,6 +318,7 @@
    wire       mem_busy;
    wire       meta_flush_request;
    wire       meta_flush_done;
 +  wire       ev_reject;
  
-   rop_top_status u_status (
-     .clk                (clk),
-@@ -308,6 +313,9 @@
+   assign top_quads = dist_busy | (|slice_quad_valid);
+ 
+@@ -327,6 +334,10 @@
      .meta_flush_done    (meta_flush_done),
      .flushing           (status_flushing),
      .flush_done_set     (flush_done_set),
 +    .reject             (ev_reject),
 +    .reject_clear       (reject_clear),
++    .reject_clear_written (reject_clear_written),
 +    .reject_seen        (status_reject),
      .dist_busy          (dist_busy),
      .port_quad_valid    (slice_quad_valid),
      .slice_busy         (port_busy),
-@@ -675,6 +683,7 @@
-     .meta_flush_done    (meta_flush_done),
+@@ -699,6 +710,7 @@
+     .invalidate_busy    (invalidate_busy),
      .ev_miss            (ev_miss),
      .ev_fill            (ev_fill),
 +    .ev_reject          (ev_reject),
@@ -122,19 +129,20 @@
  
 --- a/rtl/top/rop_top_status.v
 +++ b/rtl/top/rop_top_status.v
-@@ -14,6 +14,11 @@
+@@ -14,6 +14,12 @@
    output wire       flushing,
    output reg        flush_done_set,      // held until a control clock edge takes it
  
 +  // fill reject
 +  input  wire       reject,              // one cycle, from the decoder
 +  input  wire       reject_clear,        // control write of one to the bit
++  input  wire       reject_clear_written, // its control clock terms alone
 +  output reg        reject_seen,
 +
    // activity
    input  wire       dist_busy,
    input  wire [3:0] port_quad_valid,
-@@ -94,6 +99,21 @@
+@@ -94,6 +100,23 @@
        flush_done_set <= flush_end | (flush_done_set & ~ctl_phase);
    end
  
@@ -148,10 +156,12 @@
 +      reject_seen <= reject | (reject_seen & ~(reject_clear & ctl_phase));
 +  end
 +
-+  // The clear comes from control registers and is taken only with ctl_phase
-+  // high, two core cycles after it changes. The constraints of revision B
-+  // give that path two cycles on this assertion.
-+  reject_clear_two_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $changed(reject_clear) |-> !ctl_phase);
++  // The clear's control clock terms change only at a control clock edge,
++  // and the flag takes them only with ctl_phase high, two core cycles later.
++  // The constraints of revision B give the paths from ctl_clk to the flag two
++  // cycles on this assertion. core_run is launched by clk and timed as one
++  // cycle.
++  reject_clear_two_cycles: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $changed(reject_clear_written) |-> !ctl_phase);
 +
    // BUSY
    // A quad on a slice's port shows in that slice's busy within three cycles,

@@ -209,6 +209,9 @@ module rop_slice #(
   wire [23:0] flush_tile;
   wire [1:0]  flush_surface;
 
+  // Bit 31 of the word of state s, for s below 4, drops the clean lines of surface s
+  wire invalidate_valid = bs_valid & bs_ctrl[31] & ~bs_index[2];
+
   rop_slice_tags u_tags (
     .clk              (clk),
     .reset            (reset),
@@ -229,6 +232,8 @@ module rop_slice #(
     .use_valid        (s2_read),
     .use_line         (s2_line),
     .busy_lines       (busy_lines),
+    .invalidate_valid (invalidate_valid),
+    .invalidate_surface (bs_index[1:0]),
     .release_valid    (release_valid),
     .release_line     (release_line),
     .clean_valid      (clean_valid),
@@ -492,6 +497,9 @@ module rop_slice #(
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) !$past(reset) |-> quads_held == $past(quads_held) + {4'd0, $past(quad_valid)} - {4'd0, $past(write_valid)});
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) $past(s2_read, 4) && !$past(reset, 4) && !$past(reset, 1) |-> write_valid);
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) write_valid |-> $past(s2_read, 4));
+
+  // No quad is in S0 to S6 or in the miss queue while states are sent
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) bs_valid |-> quads_held == 5'd0);
 
   // A fill row on the port is written at the end of the next cycle.
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_cycles != 3'd5) $past(fill_valid) && !$past(reset) |-> fill_write);

@@ -28,6 +28,10 @@ module rop_slice_tags (
   // lines that quads in flight hold
   input  wire [31:0] busy_lines,
 
+  // clean lines of a surface whose base was written, with no quad in flight
+  input  wire        invalidate_valid,
+  input  wire [1:0]  invalidate_surface,
+
   // line state
   input  wire        release_valid,      // last replay of a line issued
   input  wire [4:0]  release_line,
@@ -57,6 +61,7 @@ module rop_slice_tags (
   wire [31:0] use_onehot      = use_valid ? (32'd1 << use_line) : 32'd0;
   wire [31:0] release_onehot  = release_valid ? (32'd1 << release_line) : 32'd0;
   wire [31:0] clean_onehot    = clean_valid ? (32'd1 << clean_line) : 32'd0;
+  wire [31:0] invalidate_lines;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -64,7 +69,7 @@ module rop_slice_tags (
       dirty_q   <= 32'd0;
       pending_q <= 32'd0;
     end else begin
-      valid_q   <= valid_q | allocate_onehot;
+      valid_q   <= (valid_q & ~invalidate_lines) | allocate_onehot;
       dirty_q   <= (dirty_q & ~allocate_onehot & ~clean_onehot) | use_onehot;
       pending_q <= (pending_q & ~release_onehot) | allocate_onehot;
     end
@@ -91,6 +96,12 @@ module rop_slice_tags (
       end
 
       assign tags[line] = tag_q;
+    end
+  endgenerate
+
+  generate
+    for (line = 0; line < 32; line = line + 1) begin : g_invalidate
+      assign invalidate_lines[line] = invalidate_valid & valid_q[line] & ~dirty_q[line] & (tags[line][25:24] == invalidate_surface);
     end
   endgenerate
 

@@ -40,6 +40,7 @@ module rop_ctl_regs (
 
   // events, one control cycle each
   output reg          bs_write,
+  output reg  [3:0]   base_write,        // SURF_BASE or META_BASE of surface s
   output reg          flush_start,
   output reg          count_clear
 );
@@ -189,10 +190,12 @@ module rop_ctl_regs (
   always @(posedge ctl_clk) begin
     if (!rst_n) begin
       bs_write    <= 1'b0;
+      base_write  <= 4'd0;
       flush_start <= 1'b0;
       count_clear <= 1'b0;
     end else begin
       bs_write    <= write_blend;
+      base_write  <= {4{write_surface}} & (4'd1 << write_word[2:1]);
       flush_start <= write_control & write_data[0];
       count_clear <= write_control & write_data[1];
     end

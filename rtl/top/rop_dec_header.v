@@ -21,10 +21,15 @@ module rop_dec_header (
   wire plane = (mode == MODE_PLANE);
   wire full = (mode == MODE_RAW) | plane;
 
-  wire [3:0] width_0 = header[35:32];
-  wire [3:0] width_1 = header[39:36];
-  wire [3:0] width_2 = header[43:40];
-  wire [3:0] width_3 = header[47:44];
+  // A width field above 8 acts as 8
+  wire [3:0] field_0 = header[35:32];
+  wire [3:0] field_1 = header[39:36];
+  wire [3:0] field_2 = header[43:40];
+  wire [3:0] field_3 = header[47:44];
+  wire [3:0] width_0 = field_0[3] ? 4'd8 : field_0;
+  wire [3:0] width_1 = field_1[3] ? 4'd8 : field_1;
+  wire [3:0] width_2 = field_2[3] ? 4'd8 : field_2;
+  wire [3:0] width_3 = field_3[3] ? 4'd8 : field_3;
 
   // PREFIX SUMS
   wire [5:0] prefix_1 = {2'b00, width_0};

@@ -63,6 +63,8 @@ module rop_memory_side #(
   input  wire [127:0]  meta_base,
   input  wire          meta_flush_request,
   output wire          meta_flush_done,
+  input  wire [3:0]    invalidate,        // base write of surface s
+  output wire          invalidate_busy,
   output wire          ev_miss,
   output wire          ev_fill,
   output reg           mem_busy
@@ -272,6 +274,8 @@ module rop_memory_side #(
     .wb_ready       (wb_ready),
     .flush_request  (meta_flush_request),
     .flush_done     (meta_flush_done),
+    .invalidate     (invalidate),
+    .invalidate_busy (invalidate_busy),
     .busy           (meta_busy)
   );
 
@@ -348,6 +352,19 @@ module rop_memory_side #(
       reset_cycles <= 3'd0;
   end
 
+  // The checks look back up to 13 cycles, so each waits that long after a
+  // reset, whose fills are dropped.
+  reg [3:0] run_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      run_cycles <= 4'd0;
+    else if (run_cycles != 4'd15)
+      run_cycles <= run_cycles + 4'd1;
+  end
+
+  wire look_back = run_cycles > 4'd13;
+
   // A first tile beat on the L2 port in cycle a is in the port register in
   // a + 1, reaches the decoder there, and its row 0 is on slice s's fill port
   // in a + 7 - s and written at the closing edge of a + 8 - s. So the fill
@@ -363,21 +380,21 @@ module rop_memory_side #(
 
       fill_bound: assert property (@(posedge clk) WRITE_CYCLES <= FILL_BOUND);
 
-      fill_row0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
+      fill_row0: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5 || !look_back)
         $past(arrival && dec_in_slice == s, ROW0_DELAY - 1) |-> fill_valid[s] && fill_line[5*s +: 5] == $past(dec_in_line, ROW0_DELAY - 1));
 
       for (r = 1; r < 8; r = r + 1) begin : g_rows
-        fill_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
+        fill_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5 || !look_back)
           $past(arrival && dec_in_slice == s, ROW0_DELAY - 1 + r) |-> fill_valid[s]);
       end
 
-      fill_hold_lead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
+      fill_hold_lead: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5 || !look_back)
         $past(arrival && dec_in_slice == s, ROW0_DELAY - 1) |-> $past(fill_hold[s], 7) && $past(fill_hold[s], 6) && $past(fill_hold[s], 5) && $past(fill_hold[s], 4) && $past(fill_hold[s], 3) && $past(fill_hold[s], 2) && $past(fill_hold[s], 1) && fill_hold[s]);
 
       fill_hold_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
         fill_valid[s] |-> fill_hold[s]);
 
-      dist_hold_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5)
+      dist_hold_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_cycles != 3'd5 || !look_back)
         $past(arrival && dec_in_slice == s, ROW0_DELAY - 1) |-> $past(dist_hold[s], 9) && $past(dist_hold[s], 8) && $past(dist_hold[s], 7) && $past(dist_hold[s], 6) && $past(dist_hold[s], 5) && $past(dist_hold[s], 4) && $past(dist_hold[s], 3) && $past(dist_hold[s], 2));
     end
   endgenerate

@@ -46,6 +46,11 @@ module rop_meta_cache (
 
   input  wire         flush_request,
   output reg          flush_done,
+
+  // base writes, one bit a surface
+  input  wire [3:0]   invalidate,
+  output wire         invalidate_busy,
+
   output wire         busy
 );
 
@@ -74,6 +79,8 @@ module rop_meta_cache (
   reg  [15:0] a_tagword;
   reg         a_probe;
   reg         a_last;
+  reg         a_buffered;
+  reg         a_drop;
 
   reg         b_valid;
   reg  [1:0]  b_kind;
@@ -86,6 +93,8 @@ module rop_meta_cache (
   reg  [15:0] b_tagword;
   reg         b_probe;
   reg         b_last;
+  reg         b_buffered;
+  reg         b_drop;
 
   reg         c_valid;
   reg         c_miss;
@@ -164,11 +173,11 @@ module rop_meta_cache (
   reg          install_all;       // install all eight words of a probed sector
 
   // SECTOR BUFFER
-  // Holds the last sector read, and every install copies a word of it. It
-  // needs no invalidation: the words of one sector lie in eight different
-  // sets, so a word of the buffered sector leaves the cache only for a word
-  // of another sector, whose read replaces the buffer before the install.
-  // Until then the cached copy, not the buffer, is used.
+  // Holds the last sector read, and every install copies a word of it. Only a
+  // base write of its surface invalidates it: the words of one sector lie in
+  // eight different sets, so a word of the buffered sector leaves the cache
+  // only for a word of another sector, whose read replaces the buffer before
+  // the install. Until then the cached copy, not the buffer, is used.
   reg          sector_valid;
   reg  [1:0]   sector_surface;
   reg  [18:0]  sector_index;
@@ -193,6 +202,19 @@ module rop_meta_cache (
   reg          update_busy;
   reg          update_wait;
 
+  // INVALIDATION STATE
+  // A base write drops every clean word of its surface. The sweep starts once
+  // no fetch, flush or operation is under way, and lookups, updates and probes
+  // wait from the write to the end of the sweep, so none of them meets a word
+  // of the old target. A dirty word stays, since the same base may be written
+  // again after a control reset.
+  reg  [3:0]   invalidate_pending;
+  reg  [3:0]   invalidate_surfaces;
+  reg  [3:0]   surface_cached;    // a word of the surface may be in the cache
+  reg          invalidate_active;
+  reg          invalidate_issued;
+  reg  [7:0]   invalidate_set;
+
   // PROBE STATE
   // The latest hint waits here until the pipeline has a free slot while no
   // fetch is open. A newer hint replaces it.
@@ -207,6 +229,10 @@ module rop_meta_cache (
   // updates and lookups, and the sector buffer answers the lookups meanwhile.
   wire         blocked;
   wire         wb_room;
+  wire         invalidate_hold;
+  wire         invalidate_go;
+  wire         invalidate_start;
+  wire         lookup_buffered;
   wire         flush_go;
   wire         install_ready;
   wire         install_first;
@@ -218,30 +244,36 @@ module rop_meta_cache (
   wire [23:0]  issue_tile;
   wire [7:0]   issue_set;
 
-  assign blocked = init_active || (a_valid && a_kind != OP_LOOKUP) || (b_valid && b_kind != OP_LOOKUP);
+  // A lookup of the buffered sector may install its word from the buffer in
+  // stage C, so it is issued as a write and waits for room for the victim's
+  // write-back.
+  assign blocked = init_active || (a_valid && (a_kind != OP_LOOKUP || a_buffered)) || (b_valid && (b_kind != OP_LOOKUP || b_buffered));
   assign wb_room = ({1'b0, wb_count} + {2'b00, c_wb}) < 3'd2;
-  assign flush_go = !blocked && flush_active && !flush_issued && wb_room;
+  assign invalidate_hold = (invalidate_pending != 4'd0) || invalidate_active;
+  assign invalidate_go = !blocked && invalidate_active && !invalidate_issued;
+  assign lookup_buffered = sector_valid && sector_surface == lookup_surface && sector_index == lookup_tile[23:5];
+  assign flush_go = !blocked && !invalidate_active && flush_active && !flush_issued && wb_room;
   assign install_ready = !blocked && !flush_go && fetch_state == FETCH_INSTALL && wb_room;
   assign install_first = install_ready && !install_all;
-  assign update_go = !blocked && !flush_go && !install_first && enc_meta_valid && !update_busy && !update_wait && !enc_meta_ready;
-  assign lookup_go = !blocked && !flush_go && !install_first && !update_go && lookup_valid;
+  assign update_go = !blocked && !invalidate_hold && !flush_go && !install_first && enc_meta_valid && !update_busy && !update_wait && !enc_meta_ready;
+  assign lookup_go = !blocked && !invalidate_hold && !flush_go && !install_first && !update_go && lookup_valid && (wb_room || !lookup_buffered);
   assign install_go = install_first || (install_ready && !update_go && !lookup_go);
-  assign probe_go = !blocked && !flush_go && !update_go && !lookup_go && fetch_state == FETCH_IDLE && probe_wait;
+  assign probe_go = !blocked && !invalidate_hold && !flush_go && !update_go && !lookup_go && fetch_state == FETCH_IDLE && probe_wait;
   assign lookup_ready = lookup_go;
 
   assign issue_surface = install_go ? sector_surface : (update_go ? enc_meta_surface : (lookup_go ? lookup_surface : probe_surface));
   assign issue_tile = install_go ? {sector_index, install_word, 2'b00} : (update_go ? enc_meta_tile : (lookup_go ? lookup_tile : {probe_word, 2'b00}));
-  assign issue_set = flush_go ? flush_index[8:1] : {issue_tile[9:8] ^ issue_surface, issue_tile[7:2]};
+  assign issue_set = flush_go ? flush_index[8:1] : (invalidate_go ? invalidate_set : {issue_tile[9:8] ^ issue_surface, issue_tile[7:2]});
 
   always @(posedge clk) begin
     if (!rst_n)
       a_valid <= 1'b0;
     else
-      a_valid <= flush_go || install_go || update_go || lookup_go || probe_go;
+      a_valid <= flush_go || invalidate_go || install_go || update_go || lookup_go || probe_go;
   end
 
   always @(posedge clk) begin
-    if (flush_go)
+    if (flush_go || invalidate_go)
       a_kind <= OP_FLUSH;
     else if (install_go)
       a_kind <= OP_INSTALL;
@@ -258,6 +290,8 @@ module rop_meta_cache (
     a_tagword <= {issue_surface, issue_tile[23:10]};
     a_probe <= probe_go;
     a_last <= !install_all || install_word == 3'd7;
+    a_buffered <= lookup_go && lookup_buffered;
+    a_drop <= invalidate_go;
   end
 
   // STAGE B: TAG COMPARE
@@ -279,6 +313,8 @@ module rop_meta_cache (
     b_tagword <= a_tagword;
     b_probe <= a_probe;
     b_last <= a_last;
+    b_buffered <= a_buffered;
+    b_drop <= a_drop;
   end
 
   wire        valid0;
@@ -302,6 +338,7 @@ module rop_meta_cache (
   wire        is_update;
   wire        is_install;
   wire        is_flush;
+  wire        is_drop;
 
   assign valid0 = rdata0[48];
   assign valid1 = rdata1[48];
@@ -317,7 +354,8 @@ module rop_meta_cache (
   assign is_access = b_valid && (b_kind == OP_LOOKUP || b_kind == OP_UPDATE);
   assign is_update = b_valid && b_kind == OP_UPDATE;
   assign is_install = b_valid && b_kind == OP_INSTALL;
-  assign is_flush = b_valid && b_kind == OP_FLUSH;
+  assign is_flush = b_valid && b_kind == OP_FLUSH && !b_drop;
+  assign is_drop = b_valid && b_kind == OP_FLUSH && b_drop;
 
   genvar j;
   generate
@@ -328,14 +366,25 @@ module rop_meta_cache (
 
   // A lookup that misses both ways is answered from the sector buffer when the
   // buffer holds the word's sector, because the buffer then equals the L2
-  // copy. The sector's installs put the word in the cache for later updates.
+  // copy. The miss still installs the word, so that a later update finds it:
+  // from the buffer at once if the lookup was issued as a write, else by the
+  // installs of the fetch.
   wire        buffer_hit;
+  wire        buffer_fill;
   wire [31:0] buffer_bytes;
   wire [7:0]  buffer_byte;
 
   assign buffer_hit = is_lookup && sector_valid && sector_surface == b_surface && sector_index == b_tile[23:5];
+  assign buffer_fill = buffer_hit && b_buffered && !hit;
   assign buffer_bytes = sector_data[32*b_tile[4:2] +: 32];
   assign buffer_byte = buffer_bytes[8*b_tile[1:0] +: 8];
+
+  // A dropped word is valid, clean and of a surface whose base was written
+  wire drop0;
+  wire drop1;
+
+  assign drop0 = is_drop && valid0 && !dirty0 && invalidate_surfaces[rdata0[47:46]];
+  assign drop1 = is_drop && valid1 && !dirty1 && invalidate_surfaces[rdata1[47:46]];
 
   // Victim: an invalid way, else a clean one, else alternate
   assign victim1 = valid0 && (!valid1 || (dirty0 && !dirty1) || (dirty0 == dirty1 && victim_toggle));
@@ -349,7 +398,7 @@ module rop_meta_cache (
   // at the control port
   wire [1:0] base_surface;
 
-  assign base_surface = (is_install || is_flush) ? other_word[47:46] : b_surface;
+  assign base_surface = (is_install || buffer_fill || is_flush) ? other_word[47:46] : b_surface;
 
   // An install finds its word already cached when an earlier install or an
   // update put it there, and then writes nothing. Waiting lookups and updates
@@ -359,7 +408,7 @@ module rop_meta_cache (
   wire fill_way;
   wire install_last;
 
-  assign fill_way = is_install && !hit;
+  assign fill_way = (is_install && !hit) || buffer_fill;
   assign install_last = is_install && b_last;
 
   always @(posedge clk) begin
@@ -382,10 +431,10 @@ module rop_meta_cache (
       wait_clear <= 1'b0;
     end else begin
       c_valid <= b_valid;
-      c_miss <= is_access && !hit;
+      c_miss <= is_access && !hit && !buffer_fill;
       c_flush <= is_flush;
-      c_we0 <= (is_update && hit0) || (fill_way && !victim1) || (is_flush && !b_way && flush_dirty);
-      c_we1 <= (is_update && hit1) || (fill_way && victim1) || (is_flush && b_way && flush_dirty);
+      c_we0 <= (is_update && hit0) || (fill_way && !victim1) || (is_flush && !b_way && flush_dirty) || drop0;
+      c_we1 <= (is_update && hit1) || (fill_way && victim1) || (is_flush && b_way && flush_dirty) || drop1;
       c_wb <= (fill_way && victim_word[48] && victim_word[49]) || (is_flush && flush_dirty);
       result_valid <= is_lookup;
       enc_meta_ready <= is_update && hit;
@@ -401,8 +450,10 @@ module rop_meta_cache (
     result_hit <= hit || buffer_hit;
     result_byte <= hit ? hit_byte : buffer_byte;
     result_tag <= b_ltag;
-    if (is_install)
+    if (is_install || buffer_fill)
       c_wdata <= {14'd0, 1'b0, 1'b1, b_tagword, buffer_bytes};
+    else if (is_drop)
+      c_wdata <= 64'd0;
     else if (is_flush)
       c_wdata <= {flush_word[63:50], 1'b0, flush_word[48:0]};
     else
@@ -489,6 +540,8 @@ module rop_meta_cache (
       sector_valid <= 1'b0;
     else if (fetch_state == FETCH_BEAT && meta_beat_valid)
       sector_valid <= 1'b1;
+    else if (invalidate_start && sector_valid && invalidate_pending[sector_surface])
+      sector_valid <= 1'b0;
   end
 
   always @(posedge clk) begin
@@ -515,6 +568,63 @@ module rop_meta_cache (
         update_wait <= 1'b0;
     end
   end
+
+  // INVALIDATION
+  // One operation a set drops the matching words of both ways. A surface
+  // with no word in the cache needs no sweep, which keeps base writes after a
+  // reset short.
+  wire invalidate_sweep;
+  wire keep0;
+  wire keep1;
+
+  assign invalidate_start = (invalidate_pending != 4'd0) && !invalidate_active && !flush_active && fetch_state == FETCH_IDLE && !a_valid && !b_valid && !c_valid;
+  assign invalidate_sweep = (invalidate_pending & surface_cached) != 4'd0;
+  assign keep0 = is_drop && valid0 && dirty0 && invalidate_surfaces[rdata0[47:46]];
+  assign keep1 = is_drop && valid1 && dirty1 && invalidate_surfaces[rdata1[47:46]];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_pending <= 4'd0;
+      invalidate_active <= 1'b0;
+      invalidate_issued <= 1'b0;
+      invalidate_set <= 8'd0;
+    end else begin
+      if (invalidate_start) begin
+        invalidate_pending <= invalidate;
+        invalidate_active <= invalidate_sweep;
+        invalidate_issued <= 1'b0;
+        invalidate_set <= 8'd0;
+      end else begin
+        invalidate_pending <= invalidate_pending | invalidate;
+        if (invalidate_go) begin
+          invalidate_set <= invalidate_set + 8'd1;
+          if (invalidate_set == 8'd255)
+            invalidate_issued <= 1'b1;
+        end else if (invalidate_active && invalidate_issued && !a_valid && !b_valid && !c_valid) begin
+          invalidate_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (invalidate_start)
+      invalidate_surfaces <= invalidate_pending;
+  end
+
+  // A word that the sweep keeps dirty leaves its surface cached
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      surface_cached <= 4'd0;
+    end else begin
+      surface_cached <= (surface_cached & ~(invalidate_start ? invalidate_pending : 4'd0))
+                      | (fill_way ? (4'd1 << b_surface) : 4'd0)
+                      | (keep0 ? (4'd1 << rdata0[47:46]) : 4'd0)
+                      | (keep1 ? (4'd1 << rdata1[47:46]) : 4'd0);
+    end
+  end
+
+  assign invalidate_busy = invalidate_hold;
 
   // PROBES
   always @(posedge clk) begin
@@ -610,7 +720,9 @@ module rop_meta_cache (
     end
   end
 
-  assign busy = init_active || a_valid || b_valid || c_valid || fetch_state != FETCH_IDLE || wb_count != 2'd0 || flush_active || hint_valid || probe_wait;
+  // The sweep of a base write is no access, and only its operations are in the
+  // pipeline while it runs
+  assign busy = init_active || ((a_valid || b_valid || c_valid) && !invalidate_active) || fetch_state != FETCH_IDLE || wb_count != 2'd0 || flush_active || hint_valid || probe_wait;
 
   // ASSERTIONS
   // Checks wait for five reset cycles in a row, which the unreset start state

@@ -151,6 +151,7 @@ module rop_top (
   wire [127:0] surf_base;
   wire [127:0] meta_base;
   wire         bs_write;
+  wire [3:0]   base_write;
   wire         flush_start;
   wire         count_clear;
   wire         status_busy;
@@ -194,6 +195,7 @@ module rop_top (
     .surf_base       (surf_base),
     .meta_base       (meta_base),
     .bs_write        (bs_write),
+    .base_write      (base_write),
     .flush_start     (flush_start),
     .count_clear     (count_clear)
   );
@@ -204,6 +206,7 @@ module rop_top (
   // the core has left its reset.
   wire core_flush_start = flush_start & ctl_branch_n[CTL_BRANCH_CORE];
   wire core_count_clear = count_clear & ctl_branch_n[CTL_BRANCH_CORE];
+  wire [3:0] core_base_write = base_write & {4{ctl_branch_n[CTL_BRANCH_CORE]}};
 
   // BLEND-STATE BROADCAST
   wire        bs_valid;
@@ -211,6 +214,8 @@ module rop_top (
   wire [31:0] bs_ctrl;
   wire [31:0] bs_const;
   wire        quads_busy;
+  wire        top_quads;
+  wire        invalidate_busy;
   wire        state_hold;
 
   rop_bs_broadcast u_bs_broadcast (
@@ -218,9 +223,12 @@ module rop_top (
     .rst_n       (core_rst_n[BRANCH_BCAST]),
     .ctl_run     (ctl_branch_n[CTL_BRANCH_CORE]),
     .bs_write    (bs_write),
+    .base_write  (core_base_write),
     .blend_ctrl  (blend_ctrl),
     .blend_const (blend_const),
     .quads_busy  (quads_busy),
+    .top_quads   (top_quads),
+    .invalidate_busy (invalidate_busy),
     .bs_valid    (bs_valid),
     .bs_index    (bs_index),
     .bs_ctrl     (bs_ctrl),
@@ -304,6 +312,8 @@ module rop_top (
   wire       mem_busy;
   wire       meta_flush_request;
   wire       meta_flush_done;
+
+  assign top_quads = dist_busy | (|slice_quad_valid);
 
   rop_top_status u_status (
     .clk                (clk),
@@ -685,6 +695,8 @@ module rop_top (
     .meta_base          (meta_base),
     .meta_flush_request (meta_flush_request),
     .meta_flush_done    (meta_flush_done),
+    .invalidate         (core_base_write),
+    .invalidate_busy    (invalidate_busy),
     .ev_miss            (ev_miss),
     .ev_fill            (ev_fill),
     .mem_busy           (mem_busy)

@@ -144,9 +144,12 @@ Resets
 ------
 
 * ``rst_n`` and ``ctl_rst_n`` may be asserted at any time, alone or together.
-  Each is synchronized inside the block. The core logic leaves reset on the
-  fifth ``clk`` edge after ``rst_n`` rises, and the control registers eight
-  core cycles after ``ctl_rst_n`` rises.
+  ``ctl_rst_n`` stays low for at least eight core cycles. In test mode
+  ``rst_n`` also stays low for at least eight core cycles.
+* Each reset is synchronized inside the block. The core logic leaves reset on
+  the fifth ``clk`` edge after ``rst_n`` rises, and the control port's ready
+  outputs rise 9 to 11 core cycles after ``ctl_rst_n`` rises, alone or with
+  ``rst_n`` (Interface, Clocks and resets).
 * The L2 slice's end of the north port must be reset with ``rst_n``. Both ends
   then start from zero credits, and no read is outstanding after a core reset.
   The L2 slice grants its read and write credits again after the reset, and
@@ -223,6 +226,7 @@ L2 port
   decoder takes them.
 * The L2 slice keeps the order of a write and a later read to the same sector,
   so a tile that is evicted and missed again reads back what was written.
+  Whether a read sees a write to its sectors sent after it is free.
 
 Quad port
 ---------
@@ -241,7 +245,12 @@ Software
 * ``SURF_BASE`` is 256-byte aligned and ``META_BASE`` 32-byte aligned; the
   low bits read as zero.
 * A flush writes back every line and metadata word that is dirty when it
-  starts. Software reads the surfaces only after ``FLUSH_DONE``.
+  starts. Write ``CONTROL`` bit 0 once ``STATUS.BUSY`` reads 0, because a
+  flush covers only lines that quads have already written. Software reads
+  the surfaces only after ``FLUSH_DONE``.
+* To point a surface at a new target, software flushes it after its last
+  quads as above, waits for ``FLUSH_DONE`` and then writes ``SURF_BASE`` and
+  ``META_BASE``. Quads sent after the write responses use the new target.
 
 Speed grade 1100 MHz
 --------------------
@@ -515,8 +524,11 @@ Release (revisions A and B):
   slice, ``net44946`` at the top) that gives a pin to the change and loses
   the via on it; the GDS comparison shows every layer through M1 identical.
 * Revision B's flag takes its clear two ``clk`` cycles after the control
-  write changes it; revision B's constraints give that path two cycles, and
-  an assertion in the patched status unit holds the premise.
+  registers change it. Revision B's constraints give the paths from
+  ``ctl_clk`` to the flag two cycles, and an assertion in the patched status
+  unit checks that the clear's control-clock terms change only in cycles
+  with ``ctl_phase`` low. The release of a write held through a core reset
+  comes from ``core_run`` on ``clk`` and is timed as one cycle.
 * The release's slice hold buffers stay mostly on its port paths (991 of
   1,285), whose budgets give every input a minimum delay of 0 from the mean.
 

@@ -19,10 +19,12 @@ Clocks and resets
      - core clock, 1.0 GHz
    * - ``rst_n``
      - in
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, asynchronous assertion, low for at least
+       eight core cycles in test mode
    * - ``ctl_rst_n``
      - in
-     - control reset, active low, asynchronous assertion
+     - control reset, active low, asynchronous assertion, low for at least
+       eight core cycles
    * - ``ctl_phase``
      - out
      - ``clk`` register, high in the core cycle whose closing edge is a
@@ -59,20 +61,24 @@ domain alone leaves ``ctl_phase`` alternating in every cycle.
 
 Each reset is synchronized to its own clock in two stages and then sent
 through a short register pipeline. The core logic leaves reset on the fifth
-``clk`` edge after ``rst_n`` rises, and the slices one edge later. The control
-registers leave reset eight core cycles after ``ctl_rst_n`` rises, or ten
-when both resets rise together and setting the phase drops a ``ctl_clk``
-edge.
+``clk`` edge after ``rst_n`` rises, and the slices one edge later.
+``ctl_awready``, ``ctl_wready`` and ``ctl_arready`` rise 9 or 10 core cycles
+after ``ctl_rst_n`` rises alone, and 9 or 11 when both resets rise together,
+the first figure when ``ctl_phase`` is 1 in the cycle of the rise. After a
+control reset alone, ``quad_ready`` rises 24 or 25 core cycles after
+``ctl_rst_n`` rises, by the same rule.
 
 A core reset (``rst_n`` low, ``ctl_rst_n`` high):
 
-* keeps every control register;
+* keeps every control register and ``FLUSH_DONE``;
 * invalidates the tile caches and the metadata cache without writing anything
   back (the metadata cache sweeps its 256 sets in the 256 cycles after the
   reset ends, and ``BUSY`` is 1 meanwhile);
 * empties every queue and buffer, and clears the L2 credit counters;
-* holds ``quad_ready`` low, sends no L2 read, write or fill credit, and
-  ignores ``l2_rd_credit``, ``l2_wr_credit`` and ``l2_fill_*``;
+* holds ``quad_ready`` low;
+* from the fourth core cycle after ``rst_n`` falls, sends no L2 read, write
+  or fill credit, and ignores ``l2_rd_credit``, ``l2_wr_credit`` and
+  ``l2_fill_*``. Before that cycle the north port may still send and take;
 * holds ``ctl_awready`` and ``ctl_wready`` low, so no register is written
   while the core is in reset. Reads are still answered.
 
@@ -80,11 +86,13 @@ After the core reset ends, the block sends all eight blend states to the
 slices again and keeps ``quad_ready`` low until that is done.
 
 A control reset (``ctl_rst_n`` low, ``rst_n`` high) restores every control
-register to its reset value and holds the ``ctl_`` handshake outputs low.
-Quads in flight complete, using the blend states that their slice holds when
-they reach it. After the control reset ends, the block sends all eight
-(default) blend states to the slices again and keeps ``quad_ready`` low until
-that is done.
+register to its reset value, clears ``FLUSH_DONE`` and holds the ``ctl_``
+handshake outputs low, from the third ``ctl_clk`` edge after ``ctl_rst_n``
+falls. Before that edge the control port may still take and answer
+transfers. Quads in flight complete, using the blend states that their slice
+holds when they reach it. After the control reset ends, the block sends all
+eight (default) blend states to the slices again and keeps ``quad_ready`` low
+until that is done.
 
 South port: quads
 -----------------
@@ -291,9 +299,10 @@ block unspent at a time.
 
 A read's sectors return in order and back to back, and reads are answered in
 the order in which they were sent. The L2 slice keeps the order of a write and
-a later read to the same sector. A fill beat comes no earlier than two cycles
-after the fill credit that allows it. These are integration rules (see the
-integration notes).
+a later read to the same sector. Whether a read sees a write to its sectors
+sent after it is free. A fill beat comes no earlier than two cycles after the
+fill credit that allows it. These are integration rules (see the integration
+notes).
 
 Control port
 ------------
@@ -394,17 +403,31 @@ strobes select the bytes written.
      - read as 0
 
 ``BUSY`` is 1 while any quad, miss, fill, eviction or metadata write-back is
-in flight. The event counters count in the core clock domain, wrap at 2^32
-and are cleared by a core reset or by ``CONTROL`` bit 1.
+in flight. ``BUSY`` does not cover a flush. ``FLUSHING`` does, until
+``FLUSH_DONE`` is set. ``FLUSHING`` reads 0 for one control cycle before
+``FLUSH_DONE`` reads 1. The event counters count in the core clock domain,
+wrap at 2^32 and are cleared by a core reset or by ``CONTROL`` bit 1.
 
 A quad uses one blend state whole, surface and factors together: the one
 that the registers held when the quad was taken. A write applies to every
 quad taken after its write response, and to none taken before the write was
 accepted; a quad taken in between may use either. A control reset counts as
 a write of the reset values, accepted when the reset begins and answered when
-``quad_ready`` rises after the resend. ``quad_ready`` falls in the core cycle
-after a blend-state register is written, and the write response is not
-delayed.
+``quad_ready`` rises after the resend. After a blend-state write,
+``quad_ready`` is low from the core cycle after the first in which the write
+response is on the port, and the write response is not delayed. Any write to
+a blend-state register, whatever its strobes, holds quads off as a state
+write does.
+
+A write to ``SURF_BASE(s)`` or ``META_BASE(s)``, whatever its strobes, also
+holds quads off as a state write does, and the block drops every clean
+tile-cache line and metadata word of surface ``s``. Quads taken after the
+write response therefore read the new target and its metadata, and nothing
+of the old target is read again. Dirty lines and metadata words stay, and
+are written back at the base in force when they leave, so software writes a
+base only while its surface has no dirty line: after a flush that follows
+the surface's last quads, or with the value that the base already held, as
+after a control reset.
 
 A flush writes back every tile-cache line and metadata word that is dirty when
 the flush starts, leaves them valid and clean, and then sets ``FLUSH_DONE``.
@@ -458,7 +481,8 @@ bit ``b mod 256`` of sector ``b / 256``. The tile takes
 ``ceil((48 + 64*W) / 256)`` sectors, and unused bits are zero.
 
 The encoder chooses plane when the tile fits a plane, else delta when it takes
-7 sectors or fewer (``W`` at most 27), else raw. A delta tile in memory has
+7 sectors or fewer (``W`` at most 27), else raw. The decoder takes each width
+from the stream, whether or not it is the least. A delta tile in memory has
 ``W`` at most 27; the rows that the decoder gives for a larger ``W`` are not
 specified. Decoding a reserved-mode tile gives eight rows of zero.
 

@@ -92,11 +92,21 @@ port, and a quad reads its state in S1. The fields that the blend does not
 use (``BLEND_CTRL`` bits 31:30, 23 and 11) are not stored.
 
 A replay reads its state again, so the top changes the slices' copies only
-while no quad is in the block. After a reset or a blend-state write,
-``quad_ready`` is held low. The broadcast unit waits 8 cycles, and then until
+while no quad is in the block. After a reset, a blend-state write or a base
+write, ``quad_ready`` is held low. The broadcast unit waits 8 cycles, and then until
 the distributor, the slice ports and every slice's ``busy`` are clear; a
 slice's ``busy`` covers S0 to S6, where replays pass, and a non-empty miss
 queue. It then sends states 0 to 7 in eight cycles and lets quads in again.
+
+The caches are tagged by surface index, so a base write must drop what they
+hold of the old target. A write of ``SURF_BASE(s)`` or ``META_BASE(s)``
+restarts the resend, which also waits until the metadata cache has dropped
+the clean words of surface ``s``, and sends bit 31 of state ``s``'s word (a
+bit that the register does not store) set, so that each slice drops its
+clean lines of surface ``s`` when it takes the state. Dirty lines and words
+stay, because after a control reset software writes the same bases again
+while quads are in flight. A surface is therefore flushed after its last
+quads before it is pointed at a new target.
 With no quad in flight ``quad_ready`` is low for 18 cycles after a write; with
 quads in flight, until the last of them is written and up to 3 cycles more. A
 write during the resend restarts it, so software that writes states without
@@ -431,10 +441,14 @@ cycles, so its write meets no read and every later read sees it.
 * A miss opens the one outstanding sector fetch, which reads the 32-byte
   sector at ``META_BASE(s) + 32*floor(t/32)``. A buffer keeps the last sector
   read, and every install copies its word from the buffer. The eight words of
-  a sector fall in different sets, so the buffer needs no invalidation.
+  a sector fall in different sets, so only a base write of its surface
+  invalidates the buffer.
 * A lookup that misses both ways is answered from the buffer when the buffer
   holds its sector, since the buffer then equals the L2 copy. The miss still
-  installs the word, so that a later update finds it. An install whose word
+  installs the word, so that a later update finds it. A lookup of the
+  buffered sector is therefore issued as a write-type operation, once the
+  write-back queue has room for a victim, and installs its word from the
+  buffer in stage C, whether or not a fetch is open. An install whose word
   is already cached writes nothing. Waiting lookups and updates are released
   when the sector arrives and by the fetch's last install, and look up again.
 * The distributor names the metadata sectors ahead of the misses. It keeps,
@@ -456,6 +470,12 @@ cycles, so its write meets no read and every later read sees it.
 * After a core reset a 256-cycle sweep clears both ways. A flush visits all
   512 words, queues the dirty ones and rewrites them clean, and
   ``meta_flush_done`` follows once every queued write has been sent.
+* A base write of surface ``s`` holds lookups, updates and probes until no
+  fetch, flush or operation is under way. The cache then sweeps its 256
+  sets, one write-type operation a set (768 cycles), and clears every valid,
+  clean word of ``s`` in both ways, and the buffer if it holds a sector of
+  ``s``. The sweep is skipped while no word of ``s`` has been installed since
+  the last sweep of ``s`` or the last reset. ``BUSY`` does not cover it.
 
 L2 port
 -------
@@ -1048,8 +1068,12 @@ off at the same limits, with a frozen table against revision A.
   the control registers, and the decoder's register beside the decoder.
   The clear is a control write, which the flag takes only in a core cycle
   with ``ctl_phase`` high, two ``clk`` cycles after the control registers
-  change it. Revision B's constraints give that path two cycles, and an
-  assertion in the patched status unit holds the premise.
+  change it. Revision B's constraints give the paths from ``ctl_clk`` to the
+  flag two cycles, and an assertion in the patched status unit checks the
+  premise: the clear's control-clock terms (``reject_clear_written``) change
+  only in cycles with ``ctl_phase`` low. A write held through a core reset is
+  released by ``core_run``, a ``clk`` register, and that path is timed as one
+  cycle.
 
 The behaviour at the ports is in the Interface, section Respin (revision
 B), and the patches and the cells and nets of each layout change are in the

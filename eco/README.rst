@@ -196,8 +196,11 @@ Timing to watch
   (``write_word``, ``write_data``, ``write_strobe``, ``aw_taken``,
   ``w_taken``) to ``reject_seen`` on ``clk``. The flag takes the clear only
   with ``ctl_phase`` high, two ``clk`` cycles after those registers change,
-  so revision B's constraints give the path two cycles (an assertion in the
-  patched status unit holds the premise); as one cycle it missed by 244 ps.
+  so revision B's constraints give the path two cycles; as one cycle it
+  missed by 244 ps. An assertion in the patched status unit checks that
+  those terms (``reject_clear_written``) change only in cycles with
+  ``ctl_phase`` low. ``core_run``, which releases a write held through a
+  core reset, is a ``clk`` register, and its path is timed as one cycle.
 * R1 and R2 carry ``reject_seen`` (``clk``) into ``ctl_rdata[3]`` (gated
   ``ctl_clk``), the same kind of path as ``BUSY`` and ``FLUSHING``.
 * ``dec_reject`` and ``reject_seen`` are spare flops on ``clk`` leaves and

@@ -748,6 +748,37 @@ sim: $(if $(GRADE),$(BUILD)/src.done)
 	done; \
 	exit $$failed
 
+# DIRECTED RUNS
+# Runs of the bench beyond the twelve that sign-off takes: each checks one
+# case at the ports, and fails on the RTL from before its mend. Revision B
+# adds its own. hit_rate prints the hit rates of same-pixel and random
+# streams and fails only on data.
+BENCH_MORE_RUNS := +test=surface_base +test=delta_width +test=miss_bandwidth +test=flush_resend +test=reset_pulse +test=hit_rate
+BENCH_MORE_RUNS_RESPIN := $(BENCH_MORE_RUNS) +test=reject_reset
+BENCH_MORE := $(BUILD)/bench_more
+
+.PHONY: bench-more
+bench-more: $(RESPIN)/src.done
+	@mkdir -p $(BENCH_MORE)/base $(BENCH_MORE)/respin
+	@printf '%s\n' $(RTL_rop_top) $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v) $(BENCH_FILES_rop_top) > $(BENCH_MORE)/base/files.f
+	@printf '$(RESPIN)/src/%s\n' $(RTL_rop_top) $(BENCH_FILES_rop_top) > $(BENCH_MORE)/respin/files.f
+	@printf '%s\n' $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v) >> $(BENCH_MORE)/respin/files.f
+	@failed=0; \
+	for tree in base respin; do \
+	  if [ $$tree = base ]; then runs='$(BENCH_MORE_RUNS)'; else runs='$(BENCH_MORE_RUNS_RESPIN)'; fi; \
+	  for run in $$runs; do \
+	    log=$(BENCH_MORE)/$$tree/$${run//[^A-Za-z0-9=_.-]/_}.log; \
+	    if $(call simulate,$(BENCH_MORE)/$$tree/files.f,$(BENCH_TOP_rop_top),$$run +period_ns=1,$$log,$(BENCH_MORE)/$$tree/cache) \
+	       && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	      echo "bench-more: $$tree $$run passed"; \
+	    else \
+	      echo "bench-more: $$tree $$run FAILED, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	grep -h 'quads a clock per lane' $(BENCH_MORE)/base/_test=hit_rate.log || { echo "bench-more: the hit_rate run printed no rates"; failed=1; }; \
+	exit $$failed
+
 # The evict run on two broken metadata caches, each an edit of a copy of
 # its RTL: the write-back queue's second entry loaded whenever it is the
 # tail, and probes issued while a write waits in stages A and B. The run
@@ -945,7 +976,7 @@ grade-files-bad:
 	@echo "bad input: the grade files' check failed on an edited period, as it must: $$(grep '^FAIL' $(BUILD)/bad/grade_files.txt)"
 
 # CI
-CI_STEPS := reference function-rop_slice function-rop_top place-rop_slice equivalence \
+CI_STEPS := reference function-rop_slice function-rop_top bench-more place-rop_slice equivalence \
 	early-rop_slice early-rop_top floorcheck-rop_slice review \
 	grade-files-check grade-function-rop_slice grade-function-rop_top grade-early-rop_slice
 

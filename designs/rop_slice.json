@@ -83,7 +83,8 @@
       "+test=ctl_reset",
       "+test=codec",
       "+test=regs",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=surface_base"
     ]
   },
   "spec": "doc/specification.rst",

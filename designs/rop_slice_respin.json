@@ -88,6 +88,7 @@
       "+test=codec",
       "+test=regs",
       "+test=random +seed=1",
+      "+test=surface_base",
       "+test=queue_reserve"
     ]
   },

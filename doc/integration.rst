@@ -150,8 +150,11 @@ Resets
   the fifth ``clk`` edge after ``rst_n`` rises, and the control port's ready
   outputs rise 9 to 11 core cycles after ``ctl_rst_n`` rises, alone or with
   ``rst_n`` (Interface, Clocks and resets).
-* The L2 slice's end of the north port must be reset with ``rst_n``. Both ends
-  then start from zero credits, and no read is outstanding after a core reset.
+* The L2 slice's end of the north port must be reset with ``rst_n``, and
+  stays in reset at least until the fourth core cycle after ``rst_n`` falls,
+  when the block's port registers are reset (Interface, Clocks and resets).
+  Both ends then start from zero credits, and no read is outstanding after a
+  core reset.
   The L2 slice grants its read and write credits again after the reset, and
   the block grants fill credits when it has reads outstanding.
 * The L2 slice's end puts no credit on the port before the cycle closed by

@@ -63,12 +63,12 @@
      endtask
 --- a/designs/rop_slice.json
 +++ b/designs/rop_slice.json
-@@ -83,7 +83,8 @@
-       "+test=ctl_reset",
+@@ -84,7 +84,8 @@
        "+test=codec",
        "+test=regs",
--      "+test=random +seed=1"
-+      "+test=random +seed=1",
+       "+test=random +seed=1",
+-      "+test=surface_base"
++      "+test=surface_base",
 +      "+test=queue_reserve"
      ]
    },

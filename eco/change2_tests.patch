@@ -1,6 +1,6 @@
 --- a/tb/rop_tb_env.sv
 +++ b/tb/rop_tb_env.sv
-@@ -128,6 +128,7 @@
+@@ -129,6 +129,7 @@
      int     release_cycles = 16;            // first credits this many cycles after rst_n rises
      bit     slow_reads [logic [31:0]];      // reads of these addresses take slow_extra cycles more
      int     slow_extra = 0;
@@ -8,7 +8,7 @@
      int     credit_limit = 16;
      int     outstanding = 0;                // reads not yet answered in full
      int     read_credits_held = 0;          // granted to the block and not yet spent
-@@ -214,6 +215,7 @@
+@@ -215,6 +216,7 @@
  
    typedef struct packed {
      logic        is_tile;
@@ -16,7 +16,7 @@
      logic [31:0] key;
    } monitor_read_t;
  
-@@ -262,6 +264,10 @@
+@@ -263,6 +265,10 @@
      int          idle_after_metadata = 0;       // cycles without a fill beat since, while measuring
      int unsigned written_back [$];                // tiles whose write-back ended, in order
  
@@ -27,7 +27,7 @@
      function new(rop_tb_report report, rop_tb_random random, rop_tb_memory memory);
        this.report = report;
        this.random = random;
-@@ -630,6 +636,8 @@
+@@ -653,6 +659,8 @@
          key = block_owner[address[31:8]] - 1;
          entry.is_tile = 1'b1;
          entry.key = key;
@@ -36,7 +36,7 @@
          if (address[7:0] != 8'd0)
            report.fail($sformatf("tile read at %h does not start at the tile's first sector", address));
          if (int'(length) + 1 != read_expect[key])
-@@ -656,6 +664,10 @@
+@@ -681,6 +689,10 @@
        end
        entry = monitor_reads[0];
        after_metadata = !entry.is_tile;
@@ -47,7 +47,7 @@
        if (monitor_beat == 0 && entry.is_tile) begin
          if (cycle - last_tile_fill < tile_fill_gap_min)
            tile_fill_gap_min = int'(cycle - last_tile_fill);
-@@ -670,6 +682,13 @@
+@@ -695,6 +707,13 @@
        end
      endfunction
  
@@ -61,7 +61,7 @@
      function void monitor_fill_idle();
        if (after_metadata)
          idle_after_metadata++;
-@@ -719,6 +738,7 @@
+@@ -746,6 +765,7 @@
      // since the last check may hold new sectors under an old metadata byte, so they leave the check.
      function void core_reset_snapshot();
        logic [7:0] meta;
@@ -71,7 +71,7 @@
        foreach (expected_tile[key]) begin
 --- a/tb/rop_tb_l2.sv
 +++ b/tb/rop_tb_l2.sv
-@@ -151,6 +151,9 @@
+@@ -159,6 +159,9 @@
          request.due = cycle + longint'(state.latency);
          if (state.slow_reads.exists(rd_addr))
            request.due += longint'(state.slow_extra);
@@ -140,7 +140,7 @@
        check_counters();
      endtask
  
-@@ -1089,6 +1097,82 @@
+@@ -1091,6 +1099,112 @@
        finish_checks();
      endtask
  
@@ -220,10 +220,40 @@
 +      l2.release_at.delete();
 +    endtask
 +
++    // FILL REJECT CLEAR TAKEN AS A CORE RESET BEGINS
++    // STATUS is written with 0x8 under strobe 0x1, and its address and data are taken at the control
++    // clock edge that closes the first cycle of a core reset of 2 to 12 cycles. The write waits until
++    // the core has left the reset, which clears the flag, so STATUS then reads 0. A reserved-mode fill
++    // sets the flag before each reset, which shows that it still works after the one before.
++    task test_reject_reset();
++      logic [31:0] status_set;
++      watchdog_cycles = 40000;
++      l2.latency = 8;
++      start_run();
++      report.phase = "setup";
++      program_layout();
++      write_state(0, state_replace(0), 32'h0);
++      settle_states();
++      status_set = 32'h1 << STATUS_FILL_REJECT;
++      for (int k = 0; k < 11; k++)
++        sb.plan(0, slice_tile(1, k), KIND_RESERVED);
++
++      for (int low = 2; low <= 12; low++) begin
++        report.phase = $sformatf("clear taken as a reset of %0d cycles begins", low);
++        reject_miss(slice_tile(1, low - 2), -1);
++        wait_idle();
++        axi_check(ADDR_STATUS, status_set);
++        write_across_reset(ADDR_STATUS, status_set, 4'h1, low);
++        wait_idle();
++        axi_check(ADDR_STATUS, 32'h0);
++      end
++      finish_checks();
++    endtask
++
      // Reserved metadata mode, and the encoder's choice on tiles of every structure
      task test_codec();
        kind_t kinds [12];
-@@ -1123,6 +1207,8 @@
+@@ -1125,6 +1239,8 @@
        end
        wait_idle();
  
@@ -232,3 +262,11 @@
        report.phase = "encoder choice";
        kinds[0] = KIND_PLANE;
        kinds[1] = KIND_PLANE_AS_RAW;
+@@ -2770,6 +2886,7 @@
+         "flush_resend":   test_flush_resend();
+         "reset_pulse":    test_reset_pulse();
+         "hit_rate":       test_hit_rate();
++        "reject_reset":   test_reject_reset();
+         "codec":      test_codec();
+         "regs":       test_regs();
+         "random":     test_random();

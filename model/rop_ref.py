@@ -372,7 +372,8 @@ def decode(byte, sectors):
                  for x in range(TILE_SIZE)] for y in range(TILE_SIZE)]
     stream = sectors_to_stream(sectors)
     base = channels(stream)
-    widths = [(stream >> (32 + 4 * c)) & 0xF for c in range(4)]
+    # a width above 8 acts as 8
+    widths = [min(8, (stream >> (32 + 4 * c)) & 0xF) for c in range(4)]
     total = sum(widths)
     tile = zero_tile()
     for y in range(TILE_SIZE):

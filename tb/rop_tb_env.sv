@@ -270,11 +270,18 @@ package rop_tb_env;
     endfunction
 
     // LAYOUT
+    logic [31:0] moved_surf_base [int];           // bases of a surface moved to another target
+    logic [31:0] moved_meta_base [int];
+
     function logic [31:0] surf_base(int surface);
+      if (moved_surf_base.exists(surface))
+        return moved_surf_base[surface];
       return 32'h2000_0000 + 32'(surface) * 32'h0400_0000;
     endfunction
 
     function logic [31:0] meta_base(int surface);
+      if (moved_meta_base.exists(surface))
+        return moved_meta_base[surface];
       return 32'h0800_0000 + 32'(surface) * 32'h0100_0000;
     endfunction
 
@@ -616,7 +623,20 @@ package rop_tb_env;
     endfunction
 
     // PORT MONITOR
+    longint      reset_seen = -2;                 // last cycle seen in core reset
+    longint      port_quiet_through = -1;         // the port is not monitored up to this cycle
+
+    // Called in every cycle of a core reset. The block's north port may still send and take until the
+    // fourth cycle after rst_n falls, which a short reset leaves after its end, and the L2 slice is in
+    // reset until then, so the port is not monitored before that cycle.
     function void monitor_reset();
+      if (report.cycle != reset_seen + 1)
+        port_quiet_through = report.cycle + 3;
+      reset_seen = report.cycle;
+      clear_monitor();
+    endfunction
+
+    function void clear_monitor();
       monitor_reads.delete();
       monitor_beat = 0;
       last_tile_fill = -1000;
@@ -626,6 +646,8 @@ package rop_tb_env;
     function void monitor_read(logic [31:0] address, logic [2:0] length);
       monitor_read_t entry;
       int unsigned key;
+      if (report.cycle <= port_quiet_through)
+        return;
       entry = '0;
       if (block_owner.exists(address[31:8])) begin
         key = block_owner[address[31:8]] - 1;
@@ -651,6 +673,8 @@ package rop_tb_env;
     // Tile fills start at least eight cycles apart, the decoder's rate; metadata fills are not counted
     function void monitor_fill(longint cycle, logic last);
       monitor_read_t entry;
+      if (report.cycle <= port_quiet_through)
+        return;
       if (monitor_reads.size() == 0) begin
         report.fail("fill beat with no read outstanding");
         return;
@@ -679,6 +703,8 @@ package rop_tb_env;
     function void monitor_write(logic [31:0] address, logic [31:0] mask, logic last);
       int unsigned key;
       int sector;
+      if (report.cycle <= port_quiet_through)
+        return;
       if (block_owner.exists(address[31:8])) begin
         key = block_owner[address[31:8]] - 1;
         sector = int'(address[7:5]);
@@ -736,7 +762,7 @@ package rop_tb_env;
       written_since_check.delete();
       burst_length.delete();
       clear_event_counts();
-      monitor_reset();
+      clear_monitor();
       report.note($sformatf("core reset leaves %0d tiles unchecked, their write-backs cut short", tainted.size()));
     endfunction
 
@@ -841,6 +867,65 @@ package rop_tb_env;
         report.fail("a tile write-back is unfinished at rest");
       report.note($sformatf("checked %0d tiles against the memory image", tiles_checked - checked_before));
       written_since_check.delete();
+    endfunction
+
+    // TILES LAID OUT BY A TEST
+    function void lay_tile(logic [31:0] tile_address, logic [31:0] meta_address, tile_t sectors, logic [7:0] meta);
+      for (int k = 0; k < 8; k++)
+        memory.poke(tile_address + 32'(32 * k), sectors[256*k +: 256], '1);
+      memory.poke_byte(meta_address, meta);
+    endfunction
+
+    // A prepared tile whose memory is replaced by sectors that the block must decode to pixels
+    function void relay_tile(int unsigned key, tile_t pixels, tile_t sectors, logic [7:0] meta);
+      lay_tile(key_tile_address(key), key_meta_address(key), sectors, meta);
+      expected_tile[key] = pixels;
+      base_meta[key] = meta;
+      read_expect[key] = read_sectors(meta);
+    endfunction
+
+    // SURFACE MOVED TO A NEW TARGET
+    // Called at rest after a flush, once the new bases are written. Every prepared tile of the surface
+    // is then what the new target holds, as the test laid it out there. The old tile blocks and
+    // metadata sectors leave the memory image, so any later access to them fails at the port.
+    function void move_surface(int surface, logic [31:0] new_surf_base, logic [31:0] new_meta_base);
+      int unsigned  keys [$];
+      bit           old_sectors [logic [26:0]];
+      logic [31:0]  stale [$];
+      logic [31:0]  block;
+      logic [31:0]  meta;
+      logic [7:0]   value;
+      foreach (expected_tile[key])
+        if (key_surface(key) == surface)
+          keys.push_back(key);
+      foreach (keys[i]) begin
+        block = key_tile_address(keys[i]);
+        meta = key_meta_address(keys[i]);
+        block_owner.delete(block[31:8]);
+        old_sectors[meta[31:5]] = 1'b1;
+      end
+      foreach (old_sectors[sector])
+        meta_owner.delete(sector);
+      foreach (meta_written[address])
+        if (old_sectors.exists(address[31:5]))
+          stale.push_back(address);
+      foreach (stale[i])
+        meta_written.delete(stale[i]);
+
+      moved_surf_base[surface] = new_surf_base;
+      moved_meta_base[surface] = new_meta_base;
+      foreach (keys[i]) begin
+        claim_addresses(keys[i]);
+        value = memory.peek_byte(key_meta_address(keys[i]));
+        expected_tile[keys[i]] = decode_tile(value, stored_sectors(keys[i]));
+        base_meta[keys[i]] = value;
+        read_expect[keys[i]] = read_sectors(value);
+        written.delete(keys[i]);
+        written_since_check.delete(keys[i]);
+        burst_length.delete(keys[i]);
+      end
+      report.note($sformatf("surface %0d moved to tiles at %h and metadata at %h, %0d tiles", surface, new_surf_base,
+                            new_meta_base, keys.size()));
     endfunction
   endclass
 

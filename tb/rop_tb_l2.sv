@@ -108,13 +108,21 @@ module rop_tb_l2 (
 
   // PORT CYCLE
   // Sampled in the middle of each cycle; the outputs for the next cycle are applied just after
-  // the closing edge, as a register in the L2 slice would drive them.
+  // the closing edge, as a register in the L2 slice would drive them. The block's north port may
+  // still send and take until the fourth cycle after rst_n falls, so the model stays in reset until
+  // then, however short the reset.
+  longint quiet_through = -1;
+  logic   rst_n_before = 1'b0;
+
   always @(negedge clk) begin
     read_t request;
     bit    start;
     rop_tb_env::stall_t fill_kind;
     rop_tb_env::stall_t write_kind;
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && rst_n_before === 1'b1)
+      quiet_through = cycle + 3;
+    rst_n_before = rst_n;
+    if (rst_n !== 1'b1 || cycle <= quiet_through) begin
       reset_state();
     end else begin
       // requests of this cycle, against the credits of earlier cycles

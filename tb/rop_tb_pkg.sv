@@ -271,7 +271,7 @@ package rop_tb_pkg;
     return s;
   endfunction
 
-  // Bits past the sectors that were read count as zero; a width above 8 is taken as it stands
+  // Bits past the sectors that were read count as zero; a width above 8 acts as 8
   function automatic tile_t delta_decode(tile_t s, int sectors);
     tile_t t;
     tile_t stream;
@@ -287,6 +287,8 @@ package rop_tb_pkg;
       for (int x = 0; x < tile_side; x++)
         for (int c = 0; c < channels; c++) begin
           w = int'(stream[32 + 4*c +: 4]);
+          if (w > 8)
+            w = 8;
           base = stream[8*c +: 8];
           d = '0;
           for (int b = 0; b < w; b++)

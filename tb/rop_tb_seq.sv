@@ -1448,6 +1448,607 @@ package rop_tb_seq;
       finish_checks();
     endtask
 
+    // CHECKS AT REST
+    // The checks of finish_checks, kept in the phase that calls them
+    task checks_at_rest();
+      logic [31:0] status;
+      wait_idle();
+      flush();
+      sb.check_memory();
+      if (l2.outstanding != 0)
+        report.fail("reads outstanding at rest");
+      wait_idle();
+      read_status(status);
+      if (status !== 32'h0)
+        report.fail($sformatf("STATUS reads %h at rest after a flush, expected 0", status));
+      check_counters();
+    endtask
+
+    // SURFACE MOVED TO A NEW TARGET
+    // Quads on tiles 40 to 63 of surface 0, a flush, and then SURF_BASE(0) and META_BASE(0) written to
+    // a target that holds other content at those tiles, with no line of the surface dirty and BUSY at
+    // 0. Quads on the same tiles after the write responses must blend with the new target's pixels and
+    // metadata, and nothing may be read from or written to the old target. Then META_BASE(0) alone
+    // moves. Tiles 32 to 39 then have their metadata words cached but no line, and their new metadata
+    // byte gives five sectors of delta where the old one gave eight of raw over the same sectors.
+    localparam logic [31:0] MOVED_SURF_OFFSET = 32'h0100_0000;
+    localparam logic [31:0] MOVED_META_OFFSET = 32'h0001_0000;
+
+    logic [31:0] left_low [$];          // address ranges that a surface has left
+    logic [31:0] left_high [$];
+
+    // Runs to the end of the run
+    task watch_left_targets();
+      fork
+        begin
+          forever begin
+            @(negedge vif.clk);
+            foreach (left_low[i]) begin
+              if (vif.l2_rd_valid === 1'b1 && vif.l2_rd_addr >= left_low[i] && vif.l2_rd_addr < left_high[i])
+                report.fail($sformatf("read at %h, in a target that surface 0 has left", vif.l2_rd_addr));
+              if (vif.l2_wr_valid === 1'b1 && vif.l2_wr_addr >= left_low[i] && vif.l2_wr_addr < left_high[i])
+                report.fail($sformatf("write at %h, in a target that surface 0 has left", vif.l2_wr_addr));
+            end
+          end
+        end
+      join_none
+    endtask
+
+    task leave_target(logic [31:0] low, logic [31:0] high);
+      left_low.push_back(low);
+      left_high.push_back(high);
+    endtask
+
+    // A delta tile of five sectors whose least widths add up to total_width, 16 to 19
+    function void five_sector_delta(int total_width, output tile_t pixels, output tile_t sectors);
+      logic [15:0] widths;
+      sb.delta_tile(total_width, pixels);
+      widths = delta_widths(pixels);
+      if (delta_sectors(widths) != 5)
+        report.fail($sformatf("bench: delta tile of widths %h takes %0d sectors, not 5", widths, delta_sectors(widths)));
+      sectors = delta_encode(pixels, widths);
+    endfunction
+
+    function void new_target_tile(int index, output tile_t sectors, output logic [7:0] meta);
+      tile_t pixels;
+      logic [15:0] widths;
+      case (index % 3)
+        0: begin
+          sb.plane_tile(pixels);
+          sectors = plane_encode(pixels);
+          meta = meta_byte(MODE_PLANE, 1);
+        end
+        1: begin
+          sb.delta_tile(1 + rng.below(24), pixels);
+          widths = delta_widths(pixels);
+          sectors = delta_encode(pixels, widths);
+          meta = meta_byte(MODE_DELTA, delta_sectors(widths));
+        end
+        default: begin
+          sb.random_tile(pixels);
+          sectors = pixels;
+          meta = meta_byte(MODE_RAW, 8);
+        end
+      endcase
+    endfunction
+
+    task test_surface_base();
+      logic [31:0] old_surf;
+      logic [31:0] old_meta;
+      logic [31:0] new_surf;
+      logic [31:0] new_meta;
+      logic [31:0] last_meta;
+      logic [7:0]  meta;
+      logic [7:0]  value;
+      tile_t       pixels;
+      tile_t       sectors;
+      int          index;
+      watchdog_cycles = 40000;
+      l2.latency = 12;
+      start_run();
+      report.phase = "setup";
+      program_layout();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_over(0), 32'h0);
+      settle_states();
+
+      report.phase = "old target";
+      sb.prepare(0, 24'd32, KIND_RAW);
+      for (int n = 0; n < 150; n++) begin
+        index = 40 + rng.below(24);
+        stim.push_lane(random_lane(0, 24'(index), 32'hFFFF_FFFF, 70));
+      end
+      wait_idle();
+      flush();
+      wait_idle();
+      sb.check_memory();
+
+      // tiles 32 to 39 hold a delta stream, read as raw until the metadata moves on its own
+      report.phase = "new target laid out";
+      old_surf = sb.surf_base(0);
+      old_meta = sb.meta_base(0);
+      new_surf = old_surf + MOVED_SURF_OFFSET;
+      new_meta = old_meta + MOVED_META_OFFSET;
+      last_meta = new_meta + MOVED_META_OFFSET;
+      for (int tile = 32; tile < 64; tile++) begin
+        if (tile < 40) begin
+          five_sector_delta(16 + rng.below(4), pixels, sectors);
+          meta = meta_byte(MODE_RAW, 8);
+        end else begin
+          new_target_tile(tile, sectors, meta);
+        end
+        sb.lay_tile(tile_address(new_surf, 24'(tile)), meta_address(new_meta, 24'(tile)), sectors, meta);
+      end
+
+      report.phase = "new target";
+      axi_write(12'(ADDR_SURF_BASE), new_surf);
+      axi_write(12'(ADDR_META_BASE), new_meta);
+      sb.move_surface(0, new_surf, new_meta);
+      leave_target(tile_address(old_surf, 24'd32), tile_address(old_surf, 24'd64));
+      leave_target(meta_address(old_meta, 24'd32), meta_address(old_meta, 24'd64));
+      watch_left_targets();
+      for (int n = 0; n < 150; n++) begin
+        index = 40 + rng.below(24);
+        stim.push_lane(random_lane(1, 24'(index), 32'hFFFF_FFFF, 70));
+      end
+      wait_idle();
+      flush();
+      wait_idle();
+      sb.check_memory();
+
+      // the tiles that the flush wrote back keep their bytes
+      report.phase = "new metadata alone";
+      for (int tile = 32; tile < 64; tile++) begin
+        value = (tile < 40) ? meta_byte(MODE_DELTA, 5) : sb.memory.peek_byte(meta_address(new_meta, 24'(tile)));
+        sb.memory.poke_byte(meta_address(last_meta, 24'(tile)), value);
+      end
+      axi_write(12'(ADDR_META_BASE), last_meta);
+      sb.move_surface(0, new_surf, last_meta);
+      leave_target(meta_address(new_meta, 24'd32), meta_address(new_meta, 24'd64));
+      for (int n = 0; n < 100; n++) begin
+        index = 32 + rng.below(16);
+        stim.push_lane(random_lane(1, 24'(index), 32'hFFFF_FFFF, 70));
+      end
+      wait_idle();
+      finish_checks();
+    endtask
+
+    // DELTA WIDTH FIELDS ABOVE 8
+    // Delta tiles in memory whose channels of width 8 carry a width field of 9 to 15, which must act as
+    // 8, with their rows laid out at 8. Tile 0 has the fields 1, 0, 0 and 9. Tiles 1 to 28 take each
+    // field from 9 to 15 on each channel alone, with narrow fields on the others, and tiles 29 to 31
+    // have two or three such channels. The fields add up to 27 or less. One quad changes one pixel of
+    // each tile and the final flush writes it back, so every other pixel must come back as laid out.
+    function void wide_field_tile(logic [15:0] fields, output tile_t pixels, output tile_t sectors,
+                                  output logic [7:0] meta);
+      logic [15:0] widths;
+      logic [31:0] base;
+      logic [7:0]  d;
+      int          w;
+      int          count;
+      for (int c = 0; c < 4; c++)
+        widths[4*c +: 4] = (fields[4*c +: 4] > 4'd8) ? 4'd8 : fields[4*c +: 4];
+      base = rng.next32();
+      for (int y = 0; y < 8; y++)
+        for (int x = 0; x < 8; x++)
+          for (int c = 0; c < 4; c++) begin
+            w = int'(widths[4*c +: 4]);
+            if (w == 0 || (x == 0 && y == 0))
+              d = 8'd0;
+            else if (w == 8)
+              d = 8'(rng.next32());
+            else
+              d = 8'(-(1 << (w - 1)) + rng.below(1 << w));
+            pixels[32*(8*y + x) + 8*c +: 8] = base[8*c +: 8] + d;
+          end
+      count = delta_sectors(widths);
+      sectors = delta_encode(pixels, widths);
+      sectors[47:32] = fields;
+      meta = meta_byte(MODE_DELTA, count);
+      if (delta_decode(sectors, count) !== pixels)
+        report.fail($sformatf("bench: delta tile with width fields %h does not decode as laid out", fields));
+    endfunction
+
+    function logic [15:0] narrow_fields(int wide_channel, int wide_field);
+      logic [15:0] fields;
+      int remaining;
+      int w;
+      fields = '0;
+      fields[4*wide_channel +: 4] = 4'(wide_field);
+      remaining = 27 - wide_field;
+      for (int c = 0; c < 4; c++) begin
+        if (c == wide_channel)
+          continue;
+        w = rng.below(7);
+        if (w > remaining)
+          w = remaining;
+        fields[4*c +: 4] = 4'(w);
+        remaining -= w;
+      end
+      return fields;
+    endfunction
+
+    task test_delta_width();
+      logic [15:0] fields [32];
+      tile_t       pixels;
+      tile_t       sectors;
+      logic [7:0]  meta;
+      int          pos;
+      int          p;
+      watchdog_cycles = 20000;
+      l2.latency = 8;
+      start_run();
+      report.phase = "setup";
+      program_layout();
+      write_state(0, state_replace(0), 32'h0);
+      settle_states();
+
+      report.phase = "wide fields";
+      fields[0] = 16'h9001;
+      for (int n = 0; n < 28; n++)
+        fields[1 + n] = narrow_fields(n / 7, 9 + n % 7);
+      fields[29] = 16'h0999;
+      fields[30] = 16'hF0C0;
+      fields[31] = 16'h0E0D;
+      sb.prepare(0, 24'd0, KIND_RAW);
+      for (int tile = 0; tile < 32; tile++) begin
+        wide_field_tile(fields[tile], pixels, sectors, meta);
+        sb.relay_tile(sb.key_of(0, 24'(tile)), pixels, sectors, meta);
+      end
+      for (int tile = 0; tile < 32; tile++) begin
+        pos = rng.below(16);
+        p = rng.below(4);
+        stim.push_lane(make_lane(0, 24'(tile), pos, rng.color4(), 4'(1 << p)));
+      end
+      report.phase = "wide fields written back";
+      checks_at_rest();
+      finish_checks();
+    endtask
+
+    // MISS-PATH BANDWIDTH FROM RESET
+    // One miss window at each L2 latency, each from a reset: 128 raw tiles of surface 0 made dirty by
+    // one quad each, then 256 misses of new raw tiles at the next indices, whose victims are those
+    // lines and then the lines of the first misses. Each window must reach 60.8 bytes per clock.
+    localparam real MISS_BYTES_GOAL = 60.8;
+
+    task core_reset_at_rest();
+      @(posedge vif.clk);
+      #(period_ns * 0.3);
+      vif.rst_n = 1'b0;
+      cycles(12);
+      sb.core_reset_snapshot();
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.rst_n = 1'b1;
+      cycles(40);
+    endtask
+
+    task test_miss_bandwidth();
+      int    latencies [4];
+      real   rate;
+      real   lowest;
+      int    lowest_latency;
+      int    warm;
+      string rates;
+      watchdog_cycles = 40000;
+      latencies = '{8, 16, 24, 29};
+      start_run();
+      report.phase = "setup";
+      program_layout();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_over(0), 32'h0);
+      settle_states();
+
+      rates = "";
+      lowest = 0.0;
+      lowest_latency = 0;
+      foreach (latencies[i]) begin
+        if (i > 0) begin
+          report.phase = $sformatf("checks and core reset after L2 latency %0d", latencies[i - 1]);
+          checks_at_rest();
+          core_reset_at_rest();
+        end
+        report.phase = $sformatf("dirty lines for L2 latency %0d", latencies[i]);
+        l2.latency = latencies[i];
+        warm = 96 * i;
+        for (int index = warm; index < warm + 32; index++)
+          for (int s = 0; s < 4; s++) begin
+            sb.prepare(0, slice_tile(s, index), KIND_RAW);
+            stim.push_lane(make_lane(0, slice_tile(s, index), 0, rng.color4(), 4'hF));
+          end
+        wait_idle();
+        miss_window(latencies[i], warm + 32, 64, rate);
+        if (rate < MISS_BYTES_GOAL)
+          report.fail($sformatf("%0.2f bytes per clock at the north port at L2 latency %0d, below %0.1f", rate,
+                                latencies[i], MISS_BYTES_GOAL));
+        rates = {rates, $sformatf(" %0d: %0.2f", latencies[i], rate)};
+        if (i == 0 || rate < lowest) begin
+          lowest = rate;
+          lowest_latency = latencies[i];
+        end
+      end
+      report.note($sformatf("L2 bytes per clock by L2 latency, each window from a reset:%s", rates));
+      report.note($sformatf("lowest %0.2f bytes per clock, at L2 latency %0d", lowest, lowest_latency));
+      finish_checks();
+    endtask
+
+    // WRITE TAKEN AS A CORE RESET BEGINS
+    // The master drives a write, and rst_n falls in the core cycle that the control clock edge taking
+    // the address and data closes. The write must wait until the core has left the reset, which lasts
+    // low_cycles rising edges, so its response comes no sooner than five cycles after rst_n rises.
+    // Call at rest with every tile checked, since the reset drops the dirty lines.
+    task write_across_reset(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int low_cycles);
+      longint fall_cycle;
+      longint release_cycle;
+      int     waited;
+      bit     answered;
+      ctl_sample_point();
+      ctl_drive_point();
+      vif.ctl_awvalid = 1'b1;
+      vif.ctl_awaddr = address;
+      vif.ctl_wvalid = 1'b1;
+      vif.ctl_wdata = data;
+      vif.ctl_wstrb = strobe;
+      vif.ctl_bready = 1'b0;
+      @(posedge vif.clk);
+      #(period_ns * 0.3);
+      vif.rst_n = 1'b0;
+      fall_cycle = vif.cycle;
+      sb.core_reset_snapshot();
+      release_cycle = -1;
+      fork
+        begin
+          repeat (low_cycles)
+            @(posedge vif.clk);
+          #(drive_delay);
+          vif.rst_n = 1'b1;
+          release_cycle = vif.cycle;
+        end
+      join_none
+
+      ctl_sample_point();
+      if (vif.cycle != fall_cycle || vif.ctl_awready !== 1'b1 || vif.ctl_wready !== 1'b1)
+        report.fail($sformatf("bench: control write %h not taken at the edge closing the first cycle of the reset", address));
+      ctl_drive_point();
+      vif.ctl_awvalid = 1'b0;
+      vif.ctl_wvalid = 1'b0;
+      vif.ctl_bready = 1'b1;
+      answered = 1'b0;
+      waited = 0;
+      while (!answered && waited < axi_timeout) begin
+        ctl_sample_point();
+        if (vif.ctl_bvalid === 1'b1) begin
+          answered = 1'b1;
+          if (vif.ctl_bresp !== 2'b00)
+            report.fail($sformatf("control write %h: response %b, expected OKAY", address, vif.ctl_bresp));
+          if (release_cycle < 0 || vif.cycle < release_cycle + 5)
+            report.fail($sformatf("control write %h taken as a reset began answered in cycle %0d, before the core left the reset (rst_n rose in cycle %0d)",
+                                  address, vif.cycle, release_cycle));
+          else
+            report.note($sformatf("control write %h answered %0d cycles after rst_n rose", address, vif.cycle - release_cycle));
+        end
+        ctl_drive_point();
+        waited++;
+      end
+      vif.ctl_bready = 1'b0;
+      if (!answered)
+        report.fail($sformatf("control write %h taken as a reset began: no response after %0d control cycles", address, waited));
+      regs.write(address, data, strobe);
+    endtask
+
+    // FLUSH DURING THE BLEND-STATE RESEND
+    // Quads dirty some lines and drain, BLEND_CTRL(7), which no quad uses, is written, and a flush is
+    // written 0 to 40 cycles after its response, so that the flush starts before, during or after the
+    // states are sent again. The control port takes a write only at a control clock edge, so odd
+    // delays repeat the even ones. Every line dirty at the flush must be written back. Then a flush
+    // is written whose address and data are taken as a core reset begins, and it must be held through
+    // the reset and land in the resend that follows.
+    task test_flush_resend();
+      logic [31:0] ctrl;
+      int          surface;
+      int          slice;
+      int          index;
+      watchdog_cycles = 120000;
+      l2.latency = 8;
+      start_run();
+      report.phase = "setup";
+      program_layout();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_over(0), 32'h0);
+      settle_states();
+
+      report.phase = "warm";
+      for (int i = 0; i < 8; i++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, i), KIND_MIXED);
+          stim.push_lane(make_lane(0, slice_tile(s, i), 0, rng.color4(), 4'hF));
+        end
+      checks_at_rest();
+
+      for (int delay = 0; delay <= 40; delay += 2) begin
+        report.phase = $sformatf("flush %0d cycles after a state write", delay);
+        for (int n = 0; n < 60; n++) begin
+          slice = rng.below(4);
+          index = rng.below(8);
+          stim.push_lane(random_lane(1, slice_tile(slice, index), 32'hFFFF_FFFF, 80));
+        end
+        wait_idle();
+        surface = rng.below(4);
+        ctrl = random_blend_state(surface);
+        axi_write(12'(ADDR_BLEND_CTRL + 8 * 7), ctrl);
+        cycles(delay);
+        axi_write(ADDR_CONTROL, 32'h1);
+        wait_flush_done();
+        sb.check_memory();
+      end
+      report.phase = "quads after the flushes";
+      push_random_quads(60, 8, 2);
+      checks_at_rest();
+
+      // the quads after each reset miss into empty lines, so the next reset drops no write-back
+      for (int low = 1; low <= 12; low++) begin
+        report.phase = $sformatf("flush taken as a reset of %0d cycles begins", low);
+        write_across_reset(ADDR_CONTROL, 32'h1, 4'hF, low);
+        wait_flush_done();
+        push_random_quads(12, 8, 2);
+        wait_idle();
+      end
+      finish_checks();
+    endtask
+
+    // SHORT CORE RESETS DURING FILLS
+    // The run starts from power-up with rst_n low for six cycles, and ctl_rst_n for the eight that it
+    // needs. Misses then go to new raw tiles at an L2 round trip of 10 cycles, and rst_n falls 0 to 12
+    // cycles after a tile's first fill beat, for 1 to 7 cycles. Each reset is followed by quads to the
+    // same tiles and every check at rest. Every victim is clean, so a reset loses no write-back.
+    task start_from_power_up(int core_edges, int control_edges);
+      regs.reset();
+      vif.rst_n = 1'b0;
+      vif.ctl_rst_n = 1'b0;
+      cycles(core_edges - 1);
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.rst_n = 1'b1;
+      repeat (control_edges - core_edges)
+        @(posedge vif.clk);
+      #(drive_delay);
+      vif.ctl_rst_n = 1'b1;
+      sb.clear_event_counts();
+      cycles(4);
+      started = 1'b1;
+      cycles(40);
+    endtask
+
+    // Returns early in the cycle that has a tile's first fill beat on the north port
+    task wait_tile_fill();
+      longint start;
+      start = vif.cycle;
+      forever begin
+        @(posedge vif.clk);
+        #(period_ns * 0.3);
+        if (vif.l2_fill_valid === 1'b1 && sb.monitor_beat == 0 && sb.monitor_reads.size() > 0
+            && sb.monitor_reads[0].is_tile)
+          break;
+        if (vif.cycle - start > 2000) begin
+          report.fail("bench: no tile fill began after the misses");
+          break;
+        end
+      end
+    endtask
+
+    task test_reset_pulse();
+      int offsets [2];
+      int index;
+      watchdog_cycles = 60000;
+      l2.latency = 10;
+      start_from_power_up(6, 8);
+      report.phase = "setup";
+      program_layout();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_over(0), 32'h0);
+      settle_states();
+
+      report.phase = "after a first reset of 6 cycles";
+      push_random_quads(200, 16, 2);
+      checks_at_rest();
+
+      // each length at two offsets, and every offset from 0 to 12 at least once
+      index = 100;
+      for (int low = 1; low <= 7; low++) begin
+        offsets[0] = low - 1;
+        offsets[1] = (low + 6 < 12) ? low + 6 : 12;
+        for (int k = 0; k < 2; k++) begin
+          report.phase = $sformatf("reset of %0d cycles, %0d after a first fill beat", low, offsets[k]);
+          for (int j = 0; j < 2; j++)
+            for (int s = 0; s < 4; s++) begin
+              sb.prepare(0, slice_tile(s, index + j), KIND_RAW);
+              stim.push_lane(random_lane(1, slice_tile(s, index + j)));
+            end
+          wait_drained();
+          wait_tile_fill();
+          repeat (offsets[k])
+            @(posedge vif.clk);
+          if (offsets[k] > 0)
+            #(period_ns * 0.3);
+          vif.rst_n = 1'b0;
+          sb.core_reset_snapshot();
+          repeat (low)
+            @(posedge vif.clk);
+          #(drive_delay);
+          vif.rst_n = 1'b1;
+          for (int j = 0; j < 2; j++)
+            for (int s = 0; s < 4; s++)
+              for (int n = 0; n < 3; n++)
+                stim.push_lane(random_lane(1, slice_tile(s, index + j), 32'hFFFF_FFFF, 80));
+          checks_at_rest();
+          index += 2;
+        end
+      end
+      finish_checks();
+    endtask
+
+    // HIT THROUGHPUT BY PIXEL SPACING
+    // Every quad hits, and each beat carries one quad to each slice. The distributor holds back a quad
+    // one or two behind another on the same tile and position of its slice, so the rate falls where
+    // a slice's quads repeat a position within three. The rates are printed and not judged, and the
+    // specification's figure stays the workload run's.
+    localparam int HIT_PATTERN_BEATS = 600;
+    localparam int HIT_RANDOM_BEATS = 12000;
+
+    task hit_pattern(string name, int beats, int period, bit halves);
+      real    rate;
+      int     pos;
+      logic [3:0] coverage;
+      logic [23:0] tile;
+      report.phase = $sformatf("hits, %s", name);
+      stim.measure_start();
+      for (int b = 0; b < beats; b++)
+        for (int s = 0; s < 4; s++) begin
+          coverage = 4'hF;
+          if (period == 0) begin
+            tile = slice_tile(s, rng.below(32));
+            pos = rng.below(16);
+          end else begin
+            tile = slice_tile(s, 5 + s);
+            pos = (3 * s + b % period) % 16;
+            if (halves)
+              coverage = (b % 2 == 0) ? 4'h3 : 4'hC;
+          end
+          stim.push_lane(make_lane(1, tile, pos, rng.color4() & {4{32'h3F3F_3F3F}}, coverage));
+        end
+      wait_drained();
+      rate = real'(stim.accept_quads) / real'(stim.accept_last - stim.accept_first + 1) / 4.0;
+      report.note($sformatf("%s: %0.3f quads a clock per lane, %0d quads in %0d cycles", name, rate, stim.accept_quads,
+                            stim.accept_last - stim.accept_first + 1));
+      wait_idle();
+    endtask
+
+    task test_hit_rate();
+      watchdog_cycles = 60000;
+      l2.latency = 8;
+      start_run();
+      report.phase = "setup";
+      program_layout();
+      write_state(0, state_replace(0), 32'h0);
+      write_state(1, state_over(0), 32'h0);
+      settle_states();
+
+      report.phase = "warm";
+      for (int index = 0; index < 32; index++)
+        for (int s = 0; s < 4; s++) begin
+          sb.prepare(0, slice_tile(s, index), KIND_RAW);
+          stim.push_lane(make_lane(0, slice_tile(s, index), 0, rng.color4(), 4'hF));
+        end
+      wait_idle();
+
+      hit_pattern("one pixel every quad", HIT_PATTERN_BEATS, 1, 1'b0);
+      hit_pattern("one pixel every second quad", HIT_PATTERN_BEATS, 2, 1'b0);
+      hit_pattern("one pixel every third quad", HIT_PATTERN_BEATS, 3, 1'b0);
+      hit_pattern("disjoint pixels of one position", HIT_PATTERN_BEATS, 1, 1'b1);
+      hit_pattern("random over 32 tiles and 16 positions", HIT_RANDOM_BEATS, 0, 1'b0);
+      finish_checks();
+    endtask
+
     // METADATA CACHE UNDER WRITE TRAFFIC
     // After a core reset at rest, which clears the cache, metadata sectors are read one at a time,
     // so that each is probed and installed in full. The sectors of surface 0's tile indices 0 to 63
@@ -2117,6 +2718,12 @@ package rop_tb_seq;
         "surfaces":   test_surfaces();
         "core_reset": test_core_reset();
         "ctl_reset":  test_ctl_reset();
+        "surface_base":   test_surface_base();
+        "delta_width":    test_delta_width();
+        "miss_bandwidth": test_miss_bandwidth();
+        "flush_resend":   test_flush_resend();
+        "reset_pulse":    test_reset_pulse();
+        "hit_rate":       test_hit_rate();
         "codec":      test_codec();
         "regs":       test_regs();
         "random":     test_random();

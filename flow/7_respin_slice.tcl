@@ -17,17 +17,17 @@ global_route -start_incremental
 
 # CHANGE 1
 # The ready register loads free > 6 in place of free > 5, with free = 16 -
-# reserved and reserved = count_q + the port quads in S0 to S2. The base's
-# AOI21 that tells reserved of 9 and 10 from 11 is replaced by a copy that
-# tells 9 alone, made from bit 0 of reserved, which is rebuilt from the
-# registers. The mod 4 term comes last, so it passes two cells only (an AO22
-# and a NOR2); with three the view's minimum period rose over the clock.
+# reserved and reserved = count_q + the port quads in S0 to S2. The base
+# makes the ready term, 1 for reserved of 1 to 10, in an AO21 as
+# (mod 4 term & mod 8 term) | up-to-8 term. Its mod 4 input, 1 for reserved
+# of 1 or 2 mod 4, is gated with bit 0 of reserved, rebuilt from the
+# registers, so that the term leaves out 10. The mod 4 term comes a full
+# adder ahead of the other two inputs, which covers the gate.
 set ready [register_pin u_sequencer.quad_ready_q D]
 set stages {v0 u_front.s0_valid_q r0 u_front.s0_replay_q v1 u_front.s1_valid_q r1 u_front.s1_replay_q
   v2 u_front.s2_valid_q r2 u_front.s2_replay_q}
 set count {c0 u_miss_queue.count_q[0] c1 u_miss_queue.count_q[1] c2 u_miss_queue.count_q[2] c3 u_miss_queue.count_q[3]}
 set low2 [dict merge [dict filter $count key c0 c1] $stages]
-set low3 [dict merge [dict filter $count key c0 c1 c2] $stages]
 set low4 [dict merge $count $stages]
 
 # Reserved entries from the low bits of count_q; count_q[4] is set only at
@@ -36,14 +36,9 @@ proc reserved {c0 c1 c2 c3 v0 r0 v1 r1 v2 r2} {
   expr {$c0 + 2 * $c1 + 4 * $c2 + 8 * $c3 + ($v0 && !$r0) + ($v1 && !$r1) + ($v2 && !$r2)}
 }
 set mod4 [find_net $ready $low2 {expr {[reserved $c0 $c1 0 0 $v0 $r0 $v1 $r1 $v2 $r2] % 4 in {1 2}}}]
-set mod8 [find_net $ready $low3 {expr {[reserved $c0 $c1 $c2 0 $v0 $r0 $v1 $r1 $v2 $r2] % 8 in {1 2 3 4}}}]
-set upto8 [find_net $ready $low4 {
+set term [find_net $ready $low4 {
   set r [reserved $c0 $c1 $c2 $c3 $v0 $r0 $v1 $r1 $v2 $r2]
-  expr {($r >= 1 && $r <= 8) || ($r >= 17 && $r <= 19)}
-}]
-set old [find_net $ready $low4 {
-  set r [reserved $c0 $c1 $c2 $c3 $v0 $r0 $v1 $r1 $v2 $r2]
-  expr {!(($r % 4 in {1 2} && $r % 8 in {1 2 3 4}) || ($r >= 1 && $r <= 8) || ($r >= 17 && $r <= 19))}
+  expr {($r >= 1 && $r <= 10) || $r >= 17}
 }]
 set no_quad0 [find_net $ready [dict filter $stages key v0 r0] {expr {!($v0 && !$r0)}}]
 set no_quad1 [find_net $ready [dict filter $stages key v1 r1] {expr {!($v1 && !$r1)}}]
@@ -51,18 +46,17 @@ set valid2 [find_net $ready [dict filter $stages key v2] {expr {$v2}}]
 set replay2_n [register_net u_front.s2_replay_q QN]
 set count0_n [register_net "u_miss_queue.count_q\[0\]" QN]
 
-set loads [lmap iterm [$old getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+set gate [[driver_of $term] getInst]
+set loads [lmap iterm [$mod4 getITerms] {
+  expr {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] eq [$gate getName] ? $iterm : [continue]}
+}]
 if {[llength $loads] != 1} {
-  error "respin: the ready term [$old getName] has [llength $loads] loads, not one"
+  error "respin: the mod 4 term [$mod4 getName] reaches [$gate getName] by [llength $loads] pins, not one"
 }
-set nine [new_net reserved_not_9]
-move_pin [lindex $loads 0] $nine
-set odd_9 [new_net reserved_1_9_17]
-spare nor2 [list A $odd_9 B $upto8 Y $nine]
-set mod8_odd [new_net reserved_mod8_odd]
-spare mux2 [list A1 $mod4 A2 $mod8_odd Y $odd_9]
+set mod4_odd [new_net reserved_mod4_odd]
+move_pin [lindex $loads 0] $mod4_odd
 set bit0 [new_net reserved_bit0]
-spare mux2 [list A1 $mod8 A2 $bit0 Y $mod8_odd]
+spare mux2 [list A1 $mod4 A2 $bit0 Y $mod4_odd]
 set quads01 [new_net quads01]
 set quad2_count0 [new_net quad2_count0]
 spare xor2 [list A $quads01 B $quad2_count0 Y $bit0]

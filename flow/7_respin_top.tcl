@@ -35,6 +35,8 @@ set memory_reset [register_net "u_core_reset_pipe.rst_out_n\[7\]" QN]
 set status_reset [register_net "u_core_reset_pipe.rst_out_n\[2\]" QN]
 set phase_n [register_net core_phase QN]
 set data3 [register_value "u_ctl_regs.write_data\[3\]"]
+set strobe0 [register_value "u_ctl_regs.write_strobe\[0\]"]
+set word0 [register_value "u_ctl_regs.write_word\[0\]"]
 set word1 [register_value "u_ctl_regs.write_word\[1\]"]
 set control_run [register_value "u_ctl_reset_pipe.rst_out_n\[0\]"]
 
@@ -43,10 +45,8 @@ set word {}
 for {set bit 0} {$bit < 10} {incr bit} {
   dict set word w$bit "u_ctl_regs.write_word\[$bit\]"
 }
-set strobe_word0 [find_net $flush_done [dict merge {s u_ctl_regs.write_strobe[0]} [dict filter $word key w0]] {expr {$s && $w0}}]
-# Synthesis decodes the STATUS word's bits 2, 3, 8 and 9 in two pairs
-set word23 [find_net $flush_done [dict filter $word key w2 w3] {expr {!$w2 && $w3}}]
-set word89 [find_net $flush_done [dict filter $word key w8 w9] {expr {!$w8 && !$w9}}]
+# Synthesis decodes the STATUS word's bits 2, 3, 8 and 9 together
+set word2389 [find_net $flush_done [dict filter $word key w2 w3 w8 w9] {expr {!$w2 && $w3 && !$w8 && !$w9}}]
 set status_middle [find_net $flush_done [dict filter $word key w4 w5 w6 w7] {expr {!$w4 || $w5 || $w6 || $w7}}]
 set no_write [find_net $flush_done {aw u_ctl_regs.aw_taken w u_ctl_regs.w_taken early u_core_reset_pipe.stage_n[0] run u_core_reset_pipe.rst_out_n[2]} \
   {expr {!($aw && $w && $early && $run)}}]
@@ -80,7 +80,7 @@ set reject [hold_register $reject_flop u_memory_side.u_decoder.dec_reject]
 
 # Flag register, beside the control registers that clear it
 set flag_next [new_net flag_next]
-set flag_flop [spare flop [list D $flag_next] [list $strobe_word0 $word23 $word89 $no_write $status_reset]]
+set flag_flop [spare flop [list D $flag_next] [list $strobe0 $word0 $word2389 $no_write $status_reset]]
 set flag [hold_register $flag_flop u_status.reject_seen]
 set flag_n [pin_net $flag_flop QN]
 set set_or_kept_n [new_net set_or_kept_n]
@@ -97,11 +97,11 @@ set word_high [new_net word_high]
 set word_low [new_net word_low]
 spare nand2 [list A $word_high B $word_low Y $status_write_n]
 spare nor2 [list A $word1 B $status_middle Y $word_low]
-set strobe_data_n [new_net strobe_data_n]
-set status_high [new_net status_high]
-spare nor2 [list A $status_high B $strobe_data_n Y $word_high]
-spare nand2 [list A $word23 B $word89 Y $status_high]
-spare nand2 [list A $strobe_word0 B $data3 Y $strobe_data_n]
+set strobe_word0_n [new_net strobe_word0_n]
+set status_data_n [new_net status_data_n]
+spare nor2 [list A $status_data_n B $strobe_word0_n Y $word_high]
+spare nand2 [list A $word2389 B $data3 Y $status_data_n]
+spare nand2 [list A $strobe0 B $word0 Y $strobe_word0_n]
 
 # Read path: ctl_rdata[3] also loads the flag on a STATUS read
 set rdata_next [register_pin "u_ctl_regs.ctl_rdata\[3\]" D]

@@ -72,7 +72,7 @@ model = ["tb/models/fakeregfile_64x64.v"]
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
-names = ["bs_ctrl[11]", "bs_ctrl[23]", "bs_ctrl[30]", "bs_ctrl[31]"]
+names = ["bs_ctrl[11]", "bs_ctrl[23]", "bs_ctrl[30]"]
 reason = "blend-control bits that the blend does not use and the slice does not store (Specification, Tile cache and blend states)"
 
 # SCAN

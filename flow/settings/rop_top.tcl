@@ -65,6 +65,10 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.45
+# The rows under the L2 pins keep room for the pins' wires. Without the cap
+# the first global route overflowed by a track on four gcell edges at the
+# codec column's west edge under the pins (run 031).
+set pin_band_blockages {top 0.80 1.00 6.48 40}
 
 # REPAIR
 # Hold at the top is read flat with the slices' views, so it needs less in

@@ -130,6 +130,26 @@ bits 23:2 and position only. Quads of two surfaces on one pixel are thus also
 spaced, which costs a little throughput and saves a surface lookup at the
 top. The slice compares each replay against the replays in S0 and S1.
 
+This misses two requirements: the blend result does not reach the next
+quad's destination operand in one cycle, and hits do not reach one lane
+width of pixels per clock per slice when a slice's quads repeat a tile and
+position within three quads. A held quad stalls its whole beat. The
+``hit_rate`` run measures, in quads a clock per lane with every quad a hit
+and one quad to each slice a beat:
+
+=================================================  ============
+hits                                                rate
+=================================================  ============
+each slice on one pixel every quad                 0.334
+on one pixel every second quad                     0.668
+on one pixel every third quad                      1.000
+disjoint pixels of one position (coverage 3, C)    0.334
+random over 32 tiles and 16 positions a slice      0.978
+=================================================  ============
+
+The goal of 0.98 is met only by hit streams that never repeat a tile and
+position of a slice within two quads, such as the workload run's (1.000).
+
 Miss queue and in-flight window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1276,6 +1296,30 @@ run             findings  content
                           in traffic (seeds 1, 2 and 3)
 ==============  ========  ==========================================================================
 
+The sign-off's bench takes twelve runs at most, so the directed runs below
+stand beside them and run in the simulator (``make bench-more``, also in
+CI), on both revisions. The slice's sign-off bench also takes
+``surface_base``.
+
+==================  ========================================================================
+run                 content
+==================  ========================================================================
+``surface_base``    a flushed surface pointed at a new target, then ``META_BASE`` alone
+                    moved; quads after the writes use the new target and metadata, and the
+                    old target is never read or written again
+``delta_width``     delta tiles with width fields of 9 to 15 on one to three channels, each
+                    changed by one quad and written back
+``miss_bandwidth``  after 128 dirty raw tiles, 256 misses of new raw tiles, four quads a beat,
+                    at round trips of 8, 16, 24 and 29 cycles; fails below 60.8 bytes a clock
+``flush_resend``    a flush 0 to 40 cycles after a state write's response, and a flush whose
+                    write is held through core resets of 1 to 12 cycles
+``reset_pulse``     core resets of 1 to 7 cycles at 0 to 12 cycles into a fill, then a checked
+                    run on the same tiles, and a first reset of 6 cycles
+``hit_rate``        the hit rates of Same-pixel forward and spacing, printed and not judged
+``reject_reset``    revision B: a ``STATUS`` clear taken as core resets of 2 to 12 cycles
+                    begin
+==================  ========================================================================
+
 Every run checks at the ports: reads and writes only with a credit and at
 most 16 of each, unique read ids, a read's sectors back to back, tile fills
 at least 8 cycles apart, read lengths that match the metadata, contiguous
@@ -1415,6 +1459,9 @@ Open items
   18 of 20 and its full draw 29 of 30, the slice's 20 of 20 and 28 of 30.
 * Blend-state writes during traffic and a flush during a reset are not yet
   tested at the slice.
+* Same-pixel forward and hit throughput are missed (Same-pixel forward and
+  spacing): same-pixel streams run at a third of the lane rate, and random
+  hits at 0.978 against the goal of 0.98.
 * The four-state reset check releases ``ctl_rst_n`` eight cycles after
   ``rst_n``; released together, no four-state simulation can give the
   divider a known phase.

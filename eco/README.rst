@@ -40,14 +40,18 @@ Change 1    slice  8: 2 NAND2, 2 NOR2, 3 XOR2, 1 INV               7,993, unchan
 Change 2    top    23: 13 NOR2, 3 NAND2, 4 INV, 1 AO22, 2 SDFHx1   16,852 to 16,854
 ==========  =====  ==============================================  =======================
 
-The layout changes as built differ from these networks in two places, and
-the project's gate count on the final netlists reads 7 and 24 cells. In the
-slice an AO22 replaces a NAND2, an inverter and a NOR2 of the compare, which
-kept the ready path within the period. At the top the base of the final RTL
-decodes the STATUS word's bits 2, 3, 8 and 9 in two pairs, so one NAND2
-joins them where the network below taps one net. The net names below are
-those of the base layout that these networks were first drawn on; the ECO
-stages find every net by its function.
+The layout changes as built on the current base differ from these
+networks, and the project's gate count on the final netlists reads 5 and 24
+cells. The current slice makes the ready term, 1 for ``reserved`` of 1 to
+10, in one AO21 as (mod 4 term & mod 8 term) | up-to-8 term, so the ECO
+moves the AO21's mod 4 input to an AO22 used as an AND of the mod 4 term
+and bit 0 of ``reserved`` (E1 to E4 below), which leaves 10 out. The mod 4
+term comes a full adder ahead of the AO21's other inputs. The current top
+decodes the STATUS word's bits 2, 3, 8 and 9 in one AND3 and has no net for
+``write_strobe[0] & write_word[0]``, so one NAND2 takes those two registers,
+a second takes the joint decode and ``write_data[3]``, and C2 joins them.
+The net names below are those of the base layout that these networks were
+first drawn on; the ECO stages find every net by its function.
 
 Synthesis of the sequencer alone gives 1,054 cells for the base and 1,066
 for the patched RTL, a difference that is mostly the optimizer's noise; the

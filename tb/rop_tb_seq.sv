@@ -1465,17 +1465,21 @@ package rop_tb_seq;
     endtask
 
     // SURFACE MOVED TO A NEW TARGET
-    // Quads on tiles 40 to 63 of surface 0, a flush, and then SURF_BASE(0) and META_BASE(0) written to
-    // a target that holds other content at those tiles, with no line of the surface dirty and BUSY at
-    // 0. Quads on the same tiles after the write responses must blend with the new target's pixels and
-    // metadata, and nothing may be read from or written to the old target. Then META_BASE(0) alone
-    // moves. Tiles 32 to 39 then have their metadata words cached but no line, and their new metadata
-    // byte gives five sectors of delta where the old one gave eight of raw over the same sectors.
+    // Quads on tiles 40 to 63 of surface 0 and one quad on each of tiles 0 to 31 and 40 to 135, which
+    // are 32 tiles a slice and so fill every line of every slice. A flush, and then SURF_BASE(0) and
+    // META_BASE(0) written to a target that holds other content at those tiles, with no line of the
+    // surface dirty and BUSY at 0. Quads on the same tiles after the write responses must read each
+    // of them from the new target and blend with its pixels and metadata, and nothing may be read
+    // from or written to the old target. Then tiles of surface 1 take some lines, and META_BASE(0)
+    // alone moves. Tiles 32 to 39 then have their metadata words cached but no line, and their new
+    // metadata byte gives five sectors of delta where the old one gave eight of raw over the same
+    // sectors.
     localparam logic [31:0] MOVED_SURF_OFFSET = 32'h0100_0000;
     localparam logic [31:0] MOVED_META_OFFSET = 32'h0001_0000;
 
     logic [31:0] left_low [$];          // address ranges that a surface has left
     logic [31:0] left_high [$];
+    bit          target_reads [logic [31:0]];   // read addresses since the last base write
 
     // Runs to the end of the run
     task watch_left_targets();
@@ -1483,6 +1487,8 @@ package rop_tb_seq;
         begin
           forever begin
             @(negedge vif.clk);
+            if (vif.l2_rd_valid === 1'b1)
+              target_reads[vif.l2_rd_addr] = 1'b1;
             foreach (left_low[i]) begin
               if (vif.l2_rd_valid === 1'b1 && vif.l2_rd_addr >= left_low[i] && vif.l2_rd_addr < left_high[i])
                 report.fail($sformatf("read at %h, in a target that surface 0 has left", vif.l2_rd_addr));
@@ -1498,6 +1504,19 @@ package rop_tb_seq;
       left_low.push_back(low);
       left_high.push_back(high);
     endtask
+
+    // The base write dropped every clean line of the surface, so each tile must be read again
+    function void check_read_again(int surface, logic [23:0] tiles [$]);
+      foreach (tiles[i])
+        if (!target_reads.exists(tile_address(sb.surf_base(surface), tiles[i])))
+          report.fail($sformatf("%s not read again after the base write",
+                                sb.name_of(sb.key_of(surface, tiles[i]))));
+    endfunction
+
+    // Tiles 32 to 39 of the new target hold a delta stream, read as raw until the metadata moves alone
+    function bit delta_stream_tile(int tile);
+      return tile >= 32 && tile < 40;
+    endfunction
 
     // A delta tile of five sectors whose least widths add up to total_width, 16 to 19
     function void five_sector_delta(int total_width, output tile_t pixels, output tile_t sectors);
@@ -1540,38 +1559,48 @@ package rop_tb_seq;
       logic [31:0] last_meta;
       logic [7:0]  meta;
       logic [7:0]  value;
+      logic [23:0] line_tiles [$];
+      logic [23:0] late_tiles [$];
       tile_t       pixels;
       tile_t       sectors;
       int          index;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 60000;
       l2.latency = 12;
       start_run();
       report.phase = "setup";
       program_layout();
       write_state(0, state_replace(0), 32'h0);
       write_state(1, state_over(0), 32'h0);
+      write_state(2, state_over(1), 32'h0);
       settle_states();
 
+      // 32 tiles a slice
+      for (int tile = 0; tile < 136; tile++)
+        if (!delta_stream_tile(tile))
+          line_tiles.push_back(24'(tile));
+
       report.phase = "old target";
-      sb.prepare(0, 24'd32, KIND_RAW);
+      for (int tile = 0; tile < 160; tile += 32)
+        sb.prepare(0, 24'(tile), KIND_RAW);
       for (int n = 0; n < 150; n++) begin
         index = 40 + rng.below(24);
         stim.push_lane(random_lane(0, 24'(index), 32'hFFFF_FFFF, 70));
       end
+      foreach (line_tiles[i])
+        stim.push_lane(random_lane(0, line_tiles[i]));
       wait_idle();
       flush();
       wait_idle();
       sb.check_memory();
 
-      // tiles 32 to 39 hold a delta stream, read as raw until the metadata moves on its own
       report.phase = "new target laid out";
       old_surf = sb.surf_base(0);
       old_meta = sb.meta_base(0);
       new_surf = old_surf + MOVED_SURF_OFFSET;
       new_meta = old_meta + MOVED_META_OFFSET;
       last_meta = new_meta + MOVED_META_OFFSET;
-      for (int tile = 32; tile < 64; tile++) begin
-        if (tile < 40) begin
+      for (int tile = 0; tile < 160; tile++) begin
+        if (delta_stream_tile(tile)) begin
           five_sector_delta(16 + rng.below(4), pixels, sectors);
           meta = meta_byte(MODE_RAW, 8);
         end else begin
@@ -1584,13 +1613,26 @@ package rop_tb_seq;
       axi_write(12'(ADDR_SURF_BASE), new_surf);
       axi_write(12'(ADDR_META_BASE), new_meta);
       sb.move_surface(0, new_surf, new_meta);
-      leave_target(tile_address(old_surf, 24'd32), tile_address(old_surf, 24'd64));
-      leave_target(meta_address(old_meta, 24'd32), meta_address(old_meta, 24'd64));
+      leave_target(tile_address(old_surf, 24'd0), tile_address(old_surf, 24'd160));
+      leave_target(meta_address(old_meta, 24'd0), meta_address(old_meta, 24'd160));
       watch_left_targets();
+      foreach (line_tiles[i])
+        stim.push_lane(random_lane(1, line_tiles[i]));
       for (int n = 0; n < 150; n++) begin
         index = 40 + rng.below(24);
         stim.push_lane(random_lane(1, 24'(index), 32'hFFFF_FFFF, 70));
       end
+      wait_idle();
+      check_read_again(0, line_tiles);
+      flush();
+      wait_idle();
+      sb.check_memory();
+
+      // clean lines of surface 1 beside surface 0 when its metadata moves
+      report.phase = "other surface resident";
+      sb.prepare(1, 24'd0, KIND_RAW);
+      for (int tile = 0; tile < 32; tile++)
+        stim.push_lane(random_lane(2, 24'(tile)));
       wait_idle();
       flush();
       wait_idle();
@@ -1598,18 +1640,24 @@ package rop_tb_seq;
 
       // the tiles that the flush wrote back keep their bytes
       report.phase = "new metadata alone";
-      for (int tile = 32; tile < 64; tile++) begin
-        value = (tile < 40) ? meta_byte(MODE_DELTA, 5) : sb.memory.peek_byte(meta_address(new_meta, 24'(tile)));
+      for (int tile = 0; tile < 160; tile++) begin
+        value = delta_stream_tile(tile) ? meta_byte(MODE_DELTA, 5)
+                                        : sb.memory.peek_byte(meta_address(new_meta, 24'(tile)));
         sb.memory.poke_byte(meta_address(last_meta, 24'(tile)), value);
       end
       axi_write(12'(ADDR_META_BASE), last_meta);
       sb.move_surface(0, new_surf, last_meta);
-      leave_target(meta_address(new_meta, 24'd32), meta_address(new_meta, 24'd64));
+      leave_target(meta_address(new_meta, 24'd0), meta_address(new_meta, 24'd160));
+      target_reads.delete();
       for (int n = 0; n < 100; n++) begin
         index = 32 + rng.below(16);
+        late_tiles.push_back(24'(index));
         stim.push_lane(random_lane(1, 24'(index), 32'hFFFF_FFFF, 70));
       end
+      for (int tile = 0; tile < 32; tile++)
+        stim.push_lane(random_lane(2, 24'(tile), 32'hFFFF_FFFF, 70));
       wait_idle();
+      check_read_again(0, late_tiles);
       finish_checks();
     endtask
 

@@ -16,8 +16,8 @@ gds = "build/rop_slice_respin/pnr/6_final.gds"
 start = "build/rop_slice/pnr/6_final.def"
 keep = ["placement", "base_layers", "ports", "pins", "outline"]
 layers = ["M1"]
-except = ["respin_*", "spare_*_low", "_31348_"]
-reason = "revision B rewires spare cells on V1 and M2 to M6 alone; the vias of its own nets and of the spares' tie nets land inside M1 pins, and _31348_, which gives its pin on the ready path's AND3 to the change, loses the via on that pin, whose M1 enclosure lies inside the pin; so the M1 mask is revision A's (make layers-rop_slice: M1 XOR empty)"
+except = ["respin_*", "spare_*_low", "_31346_"]
+reason = "revision B rewires spare cells on V1 and M2 to M6 alone; the vias of its own nets and of the spares' tie nets land inside M1 pins, and _31346_, the mod 4 term, which gives its pin on the ready term's AO21 to the change, loses the via on that pin, whose M1 enclosure lies inside the pin; so the M1 mask is revision A's (make layers-rop_slice: M1 XOR empty)"
 
 [[goal]]
 figure = "cells_added"

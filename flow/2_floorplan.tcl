@@ -70,6 +70,13 @@ if {$level eq "rop_slice"} {
     [expr {$die_height - 2 * $core_margin}] [expr {$die_width / $die_height}]]
 }
 
+# A level whose outline is fixed (a speed grade keeps the release's) takes it
+# in place of the sized one
+if {[info exists die_outline]} {
+  puts [format "outline: sized %.3f x %.3f, fixed %.3f x %.3f" $die_width $die_height {*}$die_outline]
+  lassign $die_outline die_width die_height
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -2,6 +2,11 @@
 # Read after rop_top.tcl when GRADE is 1100: the grade's changes to the
 # release's settings. Everything else is the release's.
 
+# FLOORPLAN
+# The release's outline (Specification, Speed grade 1100 MHz), not one sized
+# from the grade's netlist
+set die_outline {536.544 207.36}
+
 # The grade's functional constraints, at a clk period of 909 ps
 set constraints_dir [file normalize [file join $flow_dir .. constraints grade1100]]
 

@@ -539,10 +539,10 @@ measured between it and the second. ``+l2_latency=N`` runs one window at
    frozen RTL, one window       61.54  61.28  59.64  60.97  60.05  57.40  48.46  41.66
    frozen RTL, workload run            61.13  60.77  60.97  60.35
    one window                   62.69  62.69  62.69  62.69  62.69  61.74  58.37  50.32
-   workload run's windows              62.70  62.84  62.69  62.42
+   workload run's windows              62.70  62.84  62.69  62.57
    ===========================  =====  =====  =====  =====  =====  =====  =====  =====
 
-The workload run gives 62.42, at 29 cycles. The frozen RTL gave 60.35 there
+The workload run gives 62.57, at 29 cycles. The frozen RTL gave 60.35 there
 and 60.77 at 16 cycles, and three changes made since (Clocks, modes and
 resets) close the gap: metadata sector probes, fill credits held to a 26-cycle
 round trip, and six tile reads outstanding instead of five. Undoing one of

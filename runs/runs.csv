@@ -53,3 +53,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 030_grade1100_clean_signoff,rop_top_1100,6_final,,,,,,,,first attempt at 095cb7c: 17 of 19 steps in 3241 s; top sign-off stopped by the machine running out of memory beside the release top sign-off; no grade top abstract for the pin comparison
 030_grade1100_clean_signoff,rop_slice_1100,6_final,34.8,0,9.9,0,0,8132,0.555 of core,clean make signoff-1100 at 8e9d24f; SIGNOFF PASS; equal to run 028
 030_grade1100_clean_signoff,rop_top_1100,6_final,20.4,0,4.2,0,0,76850,0.703 of core,clean make signoff-1100 at 8e9d24f; SIGNOFF PASS; 19 of 19 steps in 9582 s; equal to run 028
+031_mended_rtl_layout,rop_slice,6_final,39.3,0,13.7,0,0,8236,0.56 of core,mended RTL at 3c6095e; SIGNOFF PASS under --release
+031_mended_rtl_layout,rop_slice_respin,6_final,,,,,,,,mended RTL; SIGNOFF PASS under --release after the frozen table's net name was mended
+031_mended_rtl_layout,rop_slice_1100,6_final,31.9,0,8.8,0,0,,,mended RTL on the release outline; SIGNOFF PASS under --release
+031_mended_rtl_layout,rop_top,6_final,23.2,0,10.3,0,0,77195,0.70 of core,mended RTL; SIGNOFF FAIL on crossings alone; crossings pass with the new entry; whole run not repeated

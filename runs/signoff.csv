@@ -1,26 +1,26 @@
 name,figure,value
 rop_slice,bench_blend_lanes,4
-rop_slice,bench_cycles,20510
+rop_slice,bench_cycles,20474
 rop_slice,bench_evict_bytes_per_clock,32
-rop_slice,bench_hit_end_ns,2455
+rop_slice,bench_hit_end_ns,2427
 rop_slice,bench_hit_pixels_per_clock,4
-rop_slice,bench_hit_start_ns,1430
-rop_slice,bench_l2_bytes_per_clock,62.42
+rop_slice,bench_hit_start_ns,1402
+rop_slice,bench_l2_bytes_per_clock,62.57
 rop_slice,bench_l2_lowest_at_latency,29
 rop_slice,bench_miss_bytes_per_clock,64
-rop_slice,bench_miss_start_ns,2480
-rop_slice,cell_area_um2,5910.13
+rop_slice,bench_miss_start_ns,2452
+rop_slice,cell_area_um2,5931.96
 rop_slice,core_area_um2,14744.2
 rop_slice,die_area_um2,15284.5
 rop_slice,excepted_endpoints,0
 rop_slice,exceptions,2
-rop_slice,hold_slack_ns,0.01343
+rop_slice,hold_slack_ns,0.013697
 rop_slice,period_ns,1
-rop_slice,power_mw,84.6272
-rop_slice,setup_slack_ns,0.041508
-rop_slice,synth_cells,29986
+rop_slice,power_mw,84.6457
+rop_slice,setup_slack_ns,0.039263
+rop_slice,synth_cells,29989
 rop_slice,timed_endpoints,34282
-rop_slice,wire_length_um,330680
+rop_slice,wire_length_um,331558
 rop_slice_1100,bench_blend_lanes,4
 rop_slice_1100,bench_cycles,20510
 rop_slice_1100,bench_evict_bytes_per_clock,32
@@ -44,51 +44,51 @@ rop_slice_1100,synth_cells,30280
 rop_slice_1100,timed_endpoints,34282
 rop_slice_1100,wire_length_um,330542
 rop_slice_respin,bench_blend_lanes,4
-rop_slice_respin,bench_cycles,20510
+rop_slice_respin,bench_cycles,20474
 rop_slice_respin,bench_evict_bytes_per_clock,32
-rop_slice_respin,bench_hit_end_ns,2455
+rop_slice_respin,bench_hit_end_ns,2427
 rop_slice_respin,bench_hit_pixels_per_clock,4
-rop_slice_respin,bench_hit_start_ns,1430
-rop_slice_respin,bench_l2_bytes_per_clock,62.42
+rop_slice_respin,bench_hit_start_ns,1402
+rop_slice_respin,bench_l2_bytes_per_clock,62.57
 rop_slice_respin,bench_l2_lowest_at_latency,29
 rop_slice_respin,bench_miss_bytes_per_clock,64
-rop_slice_respin,bench_miss_start_ns,2480
-rop_slice_respin,cell_area_um2,5910.13
+rop_slice_respin,bench_miss_start_ns,2452
+rop_slice_respin,cell_area_um2,5931.96
 rop_slice_respin,core_area_um2,14744.2
 rop_slice_respin,die_area_um2,15284.5
 rop_slice_respin,excepted_endpoints,0
 rop_slice_respin,exceptions,2
-rop_slice_respin,hold_slack_ns,0.013481
+rop_slice_respin,hold_slack_ns,0.013699
 rop_slice_respin,period_ns,1
-rop_slice_respin,power_mw,84.6289
-rop_slice_respin,setup_slack_ns,0.039095
-rop_slice_respin,synth_cells,29754
+rop_slice_respin,power_mw,84.6468
+rop_slice_respin,setup_slack_ns,0.038568
+rop_slice_respin,synth_cells,29846
 rop_slice_respin,timed_endpoints,34282
-rop_slice_respin,wire_length_um,330858
+rop_slice_respin,wire_length_um,331709
 rop_top,bench_blend_lanes,4
-rop_top,bench_cycles,20510
+rop_top,bench_cycles,20474
 rop_top,bench_evict_bytes_per_clock,32
-rop_top,bench_hit_end_ns,2455
+rop_top,bench_hit_end_ns,2427
 rop_top,bench_hit_pixels_per_clock,4
-rop_top,bench_hit_start_ns,1430
-rop_top,bench_l2_bytes_per_clock,62.42
+rop_top,bench_hit_start_ns,1402
+rop_top,bench_l2_bytes_per_clock,62.57
 rop_top,bench_l2_lowest_at_latency,29
 rop_top,bench_miss_bytes_per_clock,64
-rop_top,bench_miss_start_ns,2480
-rop_top,cell_area_um2,13983.3
+rop_top,bench_miss_start_ns,2452
+rop_top,cell_area_um2,13914.6
 rop_top,core_area_um2,109656
 rop_top,die_area_um2,111258
-rop_top,excepted_endpoints,24
+rop_top,excepted_endpoints,28
 rop_top,exceptions,9
 rop_top,hit_throughput_per_lane,1
-rop_top,hold_slack_ns,0.009747
+rop_top,hold_slack_ns,0.010263
 rop_top,max_delays_ns,0.5
 rop_top,period_ns,1
-rop_top,power_mw,409.159
-rop_top,setup_slack_ns,0.048458
-rop_top,synth_cells,52780
+rop_top,power_mw,409.384
+rop_top,setup_slack_ns,0.023181
+rop_top,synth_cells,52715
 rop_top,timed_endpoints,75046
-rop_top,wire_length_um,1.0665e+06
+rop_top,wire_length_um,1.057e+06
 rop_top_1100,bench_blend_lanes,4
 rop_top_1100,bench_cycles,20510
 rop_top_1100,bench_evict_bytes_per_clock,32

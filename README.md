@@ -30,6 +30,27 @@ grade's from `make signoff-1100` (run 030, 19 of 19 steps in 9,582 s).
 
 The pending list (`tb/pending`) is empty.
 
+### Current main: the mended RTL, not yet signed off as a whole
+
+Commits from cc7bbb3 on mend four faults found at the ports (a base write
+now drops its surface's clean lines and metadata words, delta width fields
+above 8 act as 8, lookups answered from the metadata sector buffer install
+their word, and three assertions state only what legal runs keep) and lay
+both levels, revision B and the grade out again. Run 031 signed off what it
+reached in one build folder begun empty, at 3c6095e with the layout and
+configuration commits after it:
+
+| sign-off name | verdict at current main | run |
+|---|---|---|
+| `rop_slice` | **SIGNOFF PASS** under the release bars: setup +39.3 ps, hold +13.7 ps, 84.65 mW | run 031 |
+| `rop_slice_respin` | **SIGNOFF PASS** under the release bars | run 031 |
+| `rop_slice_1100` | **SIGNOFF PASS** under the release bars: setup +31.9 ps, hold +8.8 ps, 89.8 mW | run 031 |
+| `rop_top` | **not signed off**: its whole run failed only crossings (the reset pins' structural path into the clock divider, now listed as the grade's is); a crossings run passes with the entry, the whole run was not repeated | run 031 |
+| `rop_top_respin`, `rop_top_1100` | **not signed off**: no whole run on the mended RTL | open |
+
+The release 1.1 verdicts above are of 8e9d24f and do not carry over to the
+mended RTL. Until the three top runs pass, current main is not signed off.
+
 ## Targets and results
 
 | target | specification | revision A | revision B | grade 1100 |
@@ -44,8 +65,8 @@ The pending list (`tb/pending`) is empty.
 | power at the workload (TT) | recorded | slice 84.6 mW, top 409.3 mW | the same | slice 89.7 mW, top 435.7 mW |
 | SLVT share of cells | at most 28% | 0%, 0% | 0%, 0% | 5.0%, 10.5% |
 | DRC, LVS, router violations | none | none | none | none |
-| hit throughput per lane | at least 0.98 | 1.000 | 1.000 | 1.000 |
-| L2 traffic, incompressible tiles | at least 60.8 bytes a clock | 62.42 | 62.42 | 62.42 |
+| hit throughput per lane | at least 0.98 | **missed**: 1.000 on the workload, but 0.334 with a slice on one pixel every quad, 0.668 every second quad, 1.000 every third, 0.334 on disjoint pixels of one position, 0.978 on random hits (`hit_rate` run, current main) | the same | the same |
+| L2 traffic, incompressible tiles | at least 60.8 bytes a clock | 62.42 (current main: 62.57 on the workload, lowest one-window figure 62.69 at 8, 16, 24 and 29 cycles, `miss_bandwidth` run) | 62.42 | 62.42 |
 | hit path, fill path to slice 0 | at most 8 and 9 cycles | 8, 9 | 8, 9 | 8, 9 (`make latency`: every latency equals the release's) |
 | top pins | the release's | as placed | the same | 0 differences over 1,414 pins (`make pins-compare`) |
 | outlines | 101.088 x 151.2 um, 536.544 x 207.36 um | met | met | met |
@@ -58,6 +79,18 @@ Figures come from runs 029 (release, every figure equal to release
 table of runs.
 
 ## Open items
+
+* Current main is not signed off at the top: `rop_top` needs its whole run
+  again with the crossing entry, and `rop_top_respin` and `rop_top_1100`
+  their record and whole runs, followed by the own checks of `make signoff`
+  and `make signoff-1100` on the mended RTL (run 031 lists what passed).
+* Same-pixel forward in one cycle and hit throughput are missed
+  (Specification, Same-pixel forward and spacing): a quad one or two behind
+  another on the same tile and position of its slice is held back.
+* The top's surviving mutants (a slice's miss-request tile bit held, the
+  metadata sector-valid term and update wait) and the slice's (flush mark
+  bit 15, miss-request surface bit held) have no port-visible effect that a
+  test can catch; they are listed in the specification (Verification).
 
 * The grade's two crossings from the reset pins to the clock divider are
   listed as scheme other: its synthesis kept a consensus term in the

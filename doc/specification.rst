@@ -1375,7 +1375,7 @@ came after run 025.
    twelve bench runs, synthesized netlist  ``signoff``, gatesim only    all pass from four starts, cycle counts as on the RTL (run 025)
    ``blend_lanes``                         ``make sim``, workload       4 (goal 4)
    ``hit_pixels_per_clock``, per slice     ``make sim``, workload       4.000, 4,096 quads in 1,024 cycles (goal 3.92)
-   ``l2_bytes_per_clock``                  ``make sim``, workload       62.42, lowest over 8 to 29 cycles (goal 60.8)
+   ``l2_bytes_per_clock``                  ``make sim``, workload       62.57 (run 031, mended RTL), lowest over 8 to 29 cycles (goal 60.8)
    mutants, top, all and control draws     ``make function-rop_top``    29 of 30 (96.7%, bar 85%), 18 of 20 (90%, bar 70%)
    mutants, slice, all and control draws   ``make function-rop_slice``  28 of 30 (93.3%), 20 of 20
    line and branch coverage, top's runs    ``signoff``, coverage only   99.1% and 98.2%, one unreachable default excluded

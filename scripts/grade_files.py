@@ -89,8 +89,9 @@ def configuration(level):
         for old in ('lef = "build/rop_slice/', 'gds = "build/rop_slice/'):
             text = replace_once(text, old, old.replace("build/", f"{BUILD}/"), source)
         text = text.replace('"build/rop_slice/views/', f'"{BUILD}/rop_slice/views/')
-        text = replace_once(text, '[[crossing]]\nscheme = "reset"\nfrom = ["rst_n"]',
-                            DIVIDER_CROSSING + '[[crossing]]\nscheme = "reset"\nfrom = ["rst_n"]', source)
+        if 'to = ["u_clock_divider.toggle", "u_clock_divider.ctl_phase"]' not in text:
+            text = replace_once(text, '[[crossing]]\nscheme = "reset"\nfrom = ["rst_n"]',
+                                DIVIDER_CROSSING + '[[crossing]]\nscheme = "reset"\nfrom = ["rst_n"]', source)
     header = HEADER.format(source=source).replace(f"# grade; do not edit. The grade's clk period is {PERIOD_PS} ps.\n",
                                                    "# grade; do not edit. It names the grade's limits, design,\n"
                                                    "# functional constraints and build; the rest is the release's.\n")

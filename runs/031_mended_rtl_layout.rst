@@ -85,6 +85,10 @@ Sign-off
    * - ``rop_top``, ``--only crossings`` with the new entry
      - PARTIAL, crossings pass
      -
+   * - ``rop_top``, ``--release``, second whole run
+     - SIGNOFF FAIL: levels and record alone; crossings pass
+     - the slice's run folder no longer held its whole run, so levels found
+       no slice run and power counted the slices from Liberty (70.8 mW)
    * - ``rop_top_respin``, ``rop_top_1100``
      - not run to the end
      - the session ended first

@@ -45,7 +45,7 @@ configuration commits after it:
 | `rop_slice` | **SIGNOFF PASS** under the release bars: setup +39.3 ps, hold +13.7 ps, 84.65 mW | run 031 |
 | `rop_slice_respin` | **SIGNOFF PASS** under the release bars | run 031 |
 | `rop_slice_1100` | **SIGNOFF PASS** under the release bars: setup +31.9 ps, hold +8.8 ps, 89.8 mW | run 031 |
-| `rop_top` | **not signed off**: its whole run failed only crossings (the reset pins' structural path into the clock divider, now listed as the grade's is); a crossings run passes with the entry, the whole run was not repeated | run 031 |
+| `rop_top` | **not signed off**: its first whole run failed only crossings (the reset pins' structural path into the clock divider, now listed as the grade's is); the second passed crossings and 27 other checks but failed levels and record, since the slice's run folder no longer held its whole run when the top's was judged (the slice counted from Liberty, 70.8 mW in all); it needs a whole slice run and then a whole top run | run 031 |
 | `rop_top_respin`, `rop_top_1100` | **not signed off**: no whole run on the mended RTL | open |
 
 The release 1.1 verdicts above are of 8e9d24f and do not carry over to the

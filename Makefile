@@ -55,7 +55,10 @@ $(BUILD)/designs.mk: $(foreach level,$(LEVELS),designs/$(level)$(DESIGN_SUFFIX).
 # Files that every layout stage of a level reads besides its own script;
 # the stages name the other scripts that they source
 flow_common = flow/common.tcl flow/settings/$(1).tcl $(wildcard constraints/*.sdc) $(LAYOUT_OPTIONS) \
-	$(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl $(wildcard constraints/grade$(GRADE)/*.sdc) $(wildcard grade$(GRADE)/$(1)_*.tsv))
+	$(if $(GRADE),flow/settings/$(1)_$(GRADE).tcl $(wildcard constraints/grade$(GRADE)/*.sdc) $(wildcard grade$(GRADE)/$(1)_*.tsv),$(RELEASE_PINS_$(1)))
+
+# The release top's pin table (flow/settings/rop_top.tcl)
+RELEASE_PINS_rop_top := grade1100/rop_top_pins.tsv
 
 # STAMPS
 # A stamp holds the sha256 of a step's inputs and its command. It is rewritten

@@ -6,6 +6,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 } else {
   set platform $::env(FLOW_HOME)/platforms/asap7
 }
+set flow_dir [file join $root flow] ;# the settings name files from the flow folder
 source $root/flow/settings/$level.tcl
 
 # DESIGN

@@ -147,6 +147,7 @@ report_clock_latency -digits 2 > $reports/latency.rpt
 # Cells, taps and macros over the core, as the floorplan check counts them.
 # The DEF keeps no core, so it is the die less the flow's margin.
 if {$scope ne "flat" && [setting AREA 1]} {
+  set flow_dir [file join $root flow] ;# the settings name files from the flow folder
   source $root/flow/settings/$scope.tcl
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -348,6 +348,7 @@ if {$report_kind eq "clock"} {
   # CLOCK TREE
   # Every net of the tree from the clock port, through its buffers, inverters
   # and clock gates. A gate passes the clock from its CLK pin only.
+  set flow_dir [file join $root flow] ;# the settings name files from the flow folder
   source $root/flow/settings/rop_top.tcl
   proc tree_cell {master} {
     return [regexp {^(BUF|INV|ICG)} $master]

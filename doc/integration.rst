@@ -38,6 +38,10 @@ inside every edge.
 
 The top's signal pins stand on three edges, and the east edge has none. The
 stretches are fractions of the edge, from west to east or from south to north.
+Every layout takes each pin's layer and rectangle from the release top's pin
+table (``grade1100/rop_top_pins.tsv``, from release 1.0.1's abstract), so a
+new layout of the top moves no pin; the stretches below are how that
+placement was made.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +416,8 @@ Building and checking
    * - ``eco/``
      - revision B's patches to the RTL and the tests
    * - ``grade1100/``
-     - the 1100 MHz grade's own RTL patch and the release top's pin table
+     - the 1100 MHz grade's own RTL patch and the release top's pin table,
+       which both products' tops are placed from
    * - ``scripts/``
      - the project's own checks on layouts and RTL, and the generators of
        the grade's files and pin table

@@ -75,20 +75,20 @@ rop_top,bench_l2_bytes_per_clock,62.57
 rop_top,bench_l2_lowest_at_latency,29
 rop_top,bench_miss_bytes_per_clock,64
 rop_top,bench_miss_start_ns,2452
-rop_top,cell_area_um2,13914.6
+rop_top,cell_area_um2,14029.4
 rop_top,core_area_um2,109656
 rop_top,die_area_um2,111258
 rop_top,excepted_endpoints,28
 rop_top,exceptions,9
 rop_top,hit_throughput_per_lane,1
-rop_top,hold_slack_ns,0.010263
+rop_top,hold_slack_ns,0.009846
 rop_top,max_delays_ns,0.5
 rop_top,period_ns,1
-rop_top,power_mw,409.384
-rop_top,setup_slack_ns,0.023181
+rop_top,power_mw,409.726
+rop_top,setup_slack_ns,0.032717
 rop_top,synth_cells,52715
 rop_top,timed_endpoints,75046
-rop_top,wire_length_um,1.057e+06
+rop_top,wire_length_um,1.06663e+06
 rop_top_1100,bench_blend_lanes,4
 rop_top_1100,bench_cycles,20510
 rop_top_1100,bench_evict_bytes_per_clock,32
@@ -114,27 +114,27 @@ rop_top_1100,synth_cells,53201
 rop_top_1100,timed_endpoints,75066
 rop_top_1100,wire_length_um,1.06334e+06
 rop_top_respin,bench_blend_lanes,4
-rop_top_respin,bench_cycles,20510
+rop_top_respin,bench_cycles,20474
 rop_top_respin,bench_evict_bytes_per_clock,32
-rop_top_respin,bench_hit_end_ns,2455
+rop_top_respin,bench_hit_end_ns,2427
 rop_top_respin,bench_hit_pixels_per_clock,4
-rop_top_respin,bench_hit_start_ns,1430
-rop_top_respin,bench_l2_bytes_per_clock,62.42
+rop_top_respin,bench_hit_start_ns,1402
+rop_top_respin,bench_l2_bytes_per_clock,62.57
 rop_top_respin,bench_l2_lowest_at_latency,29
 rop_top_respin,bench_miss_bytes_per_clock,64
-rop_top_respin,bench_miss_start_ns,2480
-rop_top_respin,cell_area_um2,13983.3
+rop_top_respin,bench_miss_start_ns,2452
+rop_top_respin,cell_area_um2,14029.4
 rop_top_respin,core_area_um2,109656
 rop_top_respin,die_area_um2,111258
-rop_top_respin,excepted_endpoints,26
+rop_top_respin,excepted_endpoints,30
 rop_top_respin,exceptions,11
 rop_top_respin,hit_throughput_per_lane,1
-rop_top_respin,hold_slack_ns,0.009747
+rop_top_respin,hold_slack_ns,0.00981
 rop_top_respin,max_delays_ns,0.5
 rop_top_respin,multicycles,3
 rop_top_respin,period_ns,1
-rop_top_respin,power_mw,409.332
-rop_top_respin,setup_slack_ns,0.04848
-rop_top_respin,synth_cells,52840
+rop_top_respin,power_mw,409.736
+rop_top_respin,setup_slack_ns,0.03201
+rop_top_respin,synth_cells,52627
 rop_top_respin,timed_endpoints,75050
-rop_top_respin,wire_length_um,1.06783e+06
+rop_top_respin,wire_length_um,1.06806e+06

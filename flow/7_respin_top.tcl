@@ -83,10 +83,16 @@ set flag_next [new_net flag_next]
 set flag_flop [spare flop [list D $flag_next] [list $strobe0 $word0 $word2389 $no_write $status_reset]]
 set flag [hold_register $flag_flop u_status.reject_seen]
 set flag_n [pin_net $flag_flop QN]
+# The reject register stands beside the decoder, about 150 um east of the
+# flag: a buffer beside its INVx1 drives the way (on the base of run 032
+# the INVx1 alone gave 0.43 ns of slew at SS against the 0.32 ns limit,
+# and 0.44 ns with the buffer midway)
+set reject_far [new_net reject_far]
+spare buf [list A $reject Y $reject_far]
 set set_or_kept_n [new_net set_or_kept_n]
 spare nor2 [list A $set_or_kept_n B $status_reset Y $flag_next]
 set kept [new_net kept]
-spare nor2 [list A $reject B $kept Y $set_or_kept_n]
+spare nor2 [list A $reject_far B $kept Y $set_or_kept_n]
 set no_clear [new_net no_clear]
 spare mux2 [list A1 $flag A2 $no_clear B1 $flag B2 $phase_n Y $kept]
 set clear [new_net clear]
@@ -96,7 +102,12 @@ spare nor2 [list A $status_write_n B $no_write Y $clear]
 set word_high [new_net word_high]
 set word_low [new_net word_low]
 spare nand2 [list A $word_high B $word_low Y $status_write_n]
-spare nor2 [list A $word1 B $status_middle Y $word_low]
+# The word decode stands by the control registers; a buffer midway takes it
+# to the clear's gate (a NOR2x1 alone gave 0.52 ns of slew at SS on run
+# 032's base)
+set word_low_near [new_net word_low_near]
+spare nor2 [list A $word1 B $status_middle Y $word_low_near]
+spare buf [list A $word_low_near Y $word_low]
 set strobe_word0_n [new_net strobe_word0_n]
 set status_data_n [new_net status_data_n]
 spare nor2 [list A $status_data_n B $strobe_word0_n Y $word_high]

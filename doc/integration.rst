@@ -528,9 +528,11 @@ Release (revisions A and B):
   reads in the encoder can pass the end of an array of 3 or 5 entries. The
   proofs list ``clk`` alone as a clock (``ctl_clk`` is made inside the top),
   hold the scan controls at 0, and check no clock crossing.
-* Revision B's frozen tables name one base net a level (``_31346_`` in the
-  slice, ``net41600`` at the top) that gives a pin to the change and loses
-  the via on it; the GDS comparison shows every layer through M1 identical.
+* Revision B's slice frozen table names one base net (``_31346_``) that
+  gives a pin to the change and loses the via on it; at the top, the base
+  nets that the change cuts or taps are renamed ``respin_NAME`` and fall
+  under the table's entry for the change's own nets. The GDS comparison
+  shows every layer through M1 identical.
 * Revision B's flag takes its clear two ``clk`` cycles after the control
   registers change it. Revision B's constraints give the paths from
   ``ctl_clk`` to the flag two cycles, and an assertion in the patched status

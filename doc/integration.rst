@@ -9,12 +9,11 @@ times. Both levels are delivered, each in two revisions: revision A is the
 base layout, and revision B is the respin, which differs from it only in V1
 and the layers above.
 
-These notes describe release 1.1 (commit 8e9d24f), which holds revisions A
-and B as released in 1.0.1 and the 1100 MHz grade. The release's figures
-come from the clean ``make signoff`` of release 1.1 (run 029), every one
-equal to release 1.0.1's (run 025). The grade's come from the clean
-``make signoff-1100`` of release 1.1 (run 030), whose figures equal run
-028's.
+These notes describe the current RTL, with the mends that followed release
+1.1 (commit 8e9d24f), laid out again in both revisions and the 1100 MHz
+grade with release 1.1's pins. Clock insertion, Liberty differences, power
+and drop come from those layouts (run 032); a figure that names an earlier
+run was measured on release 1.1's layouts and was not measured again.
 
 Outline and pins
 ----------------
@@ -127,21 +126,21 @@ Clocks
      - TT
      - FF
    * - ``clk`` pin of ``rop_top``, the top's and the slices' registers
-     - mean 404 ps (385 to 446 ps)
-     - mean 300 ps (283 to 337 ps)
-     - mean 242 ps (221 to 277 ps)
+     - mean 436 ps (424 to 470 ps)
+     - mean 327 ps (316 to 353 ps)
+     - mean 266 ps (252 to 288 ps)
    * - ``clk`` pin of ``rop_top``, ``ctl_clk`` registers
-     - mean 398 ps
-     - mean 294 ps
-     - mean 236 ps
+     - mean 436 ps
+     - mean 324 ps
+     - mean 262 ps
    * - ``clk`` pin of ``rop_slice``
-     - mean 238 ps (227 to 247 ps)
-     - mean 173 ps (165 to 179 ps)
-     - mean 137 ps (131 to 144 ps)
+     - mean 237 ps (230 to 248 ps)
+     - mean 172 ps (165 to 178 ps)
+     - mean 137 ps (129 to 143 ps)
 
-The figures are from the final layouts of revision A in the release run
-(runs 024 and 025, as in run 019), flat across both levels for the top, on the
-sign-off command's extraction (``make clock-report`` at the three corners). The respin moves no clock net
+The figures are from the final layouts of revision A (run 032), flat across
+both levels for the top, on the sign-off command's extraction
+(``make clock-report`` at the three corners). The respin moves no clock net
 and no clock cell; it hangs its two new flops on existing ``clk`` leaves.
 
 Resets
@@ -356,8 +355,9 @@ folder of its own under ``build/handoff``: ``rop_slice``, ``rop_top``,
 The kit's extraction rules have one corner, so the three SPEF files of a
 revision A level hold the same extraction. The top's views time each slice by
 the Liberty view of the same revision's slice. Revision B's top Liberty
-differs from revision A's by 2.9 ps at most on any arc at SS, and by 0.01 ps
-on ``quad_ready`` at every corner (runs 024 and 025).
+differs from revision A's by 3.3 ps at most on any arc at SS (2.0 ps at TT,
+1.4 ps at FF), and not at all on ``quad_ready`` (``make views-compare``,
+run 032).
 
 Two checks hold revision B to the respin's rules, and each fails when a rule
 is broken:
@@ -380,12 +380,12 @@ Estimates
   timing is an estimate.
 * The memories have no layout. Their cells are empty in the GDS and must be
   replaced by the real macros' layouts, which must match the abstracts.
-* Power is 84.6 mW for a slice and 409.3 mW for the top with its four slices,
-  at the typical corner under the bench's workload (runs 024 and 025,
-  both revisions). Each memory is counted as 4 mW, and glitch power is left out.
+* Power is 84.6 mW for a slice and 409.7 mW for the top with its four slices,
+  at the typical corner under the bench's workload (run 032, both
+  revisions). Each memory is counted as 4 mW, and glitch power is left out.
 * The static drop rests on the same 4 mW a memory and on the bump model above.
-  The slice reads 0.80% against its 1.0%, and the top 1.50% on VDD and 1.46%
-  on VSS against its 2.0% (runs 024 and 025, both revisions).
+  The slice reads 0.80% against its 1.0%, and the top 1.50% against its
+  2.0% (run 032, both revisions).
 * The sign-off's DRC runs the deck on a draw of each die's windows of about
   10 um (36 of the slice's 176, 227 of the top's 1,134). Revision B, the
   masks that ship, was checked in five further draws a level, with no

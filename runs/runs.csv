@@ -57,3 +57,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 031_mended_rtl_layout,rop_slice_respin,6_final,,,,,,,,mended RTL; SIGNOFF PASS under --release after the frozen table's net name was mended
 031_mended_rtl_layout,rop_slice_1100,6_final,31.9,0,8.8,0,0,,,mended RTL on the release outline; SIGNOFF PASS under --release
 031_mended_rtl_layout,rop_top,6_final,23.2,0,10.3,0,0,77195,0.70 of core,mended RTL; SIGNOFF FAIL on crossings alone; crossings pass with the new entry; whole run not repeated
+032_mended_rtl_signoff,rop_slice,6_final,39.3,0,13.7,0,0,8236,0.56 of core,mended RTL at 7586254; SIGNOFF PASS under --release
+032_mended_rtl_signoff,rop_top,6_final,32.7,0,9.8,0,0,77310,0.71 of core,release 1.1's pins at a23d29c; SIGNOFF PASS under --release
+032_mended_rtl_signoff,rop_slice_respin,6_final,38.6,0,13.7,0,0,,,at a23d29c; SIGNOFF PASS under --release
+032_mended_rtl_signoff,rop_top_respin,6_final,30.7,0,9.8,0,0,77310,0.71 of core,two spare buffers on Change 2 at 594859d; SIGNOFF PASS under --release
+032_mended_rtl_signoff,rop_slice_1100,6_final,31.9,0,8.8,0,0,8205,0.56 of core,at a23d29c; SIGNOFF PASS under --release

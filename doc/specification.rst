@@ -1203,19 +1203,19 @@ the top routed clean.
 Results
 ~~~~~~~
 
-The figures come from the grade's signed layouts (run 028), which
-``make signoff-1100`` rebuilds and signs off again from a clean checkout
-(run 030).
+The figures come from the grade's layouts of the current RTL, signed off
+in run 032 (release 1.1's grade, run 030, read +20.4 ps, +4.2 ps, 38.1 ps
+and 435.7 mW).
 
 =====================================  ========================  ==========================
 figure                                 ``rop_slice_1100``        ``rop_top_1100``
 =====================================  ========================  ==========================
-setup at SS, hold at FF (sign-off)     +34.8 ps, +9.9 ps         +20.4 ps, +4.2 ps
-flat, setup at SS and hold at FF       both levels together      +20.34 ps, +3.50 ps
-clock latency, skew, port registers    218 ps, 22 ps, 9.2 ps     335 ps, 67 ps, 38.1 ps
-SLVT share of cells                    5.0%                      10.5%, the trees included
-power at the workload (TT)             89.7 mW                   435.7 mW with the slices
-static IR drop                         0.85%                     1.59% (VDD), 1.55% (VSS)
+setup at SS, hold at FF (sign-off)     +31.9 ps, +8.8 ps         +20.3 ps, +5.9 ps
+flat, setup at SS and hold at FF       both levels together      +24.50 ps, +6.65 ps
+clock latency, skew, port registers    225 ps, 16 ps, 8.9 ps     358 ps, 84 ps, 37.7 ps
+SLVT share of cells                    4.8%                      12.8%, the trees included
+power at the workload (TT)             89.8 mW                   435.8 mW with the slices
+static IR drop                         0.85%                     1.59%
 =====================================  ========================  ==========================
 
 Both levels' static drop was estimated on the placed design before routing
@@ -1384,7 +1384,7 @@ came after run 025.
    final netlists against their RTL        ``make equivalence-LEVEL``   all four equivalent, every point proven
    DRC, further draws on revision B        ``make drc-draws``           five a level, no marker beyond stock rules
    early sign-off, both levels             ``make early``               pass (placed slice; top with slice views)
-   clean-copy continuous integration       ``.ci/run``                  9 steps pass in about 15 minutes (922 s)
+   clean-copy continuous integration       ``.ci/run``                  14 steps pass in about 14 minutes (815 s, run 032)
    ======================================  ===========================  =============================================
 
 Of the first draw's survivors, the metadata tag bit, the LRU eligibility

@@ -62,3 +62,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 032_mended_rtl_signoff,rop_slice_respin,6_final,38.6,0,13.7,0,0,,,at a23d29c; SIGNOFF PASS under --release
 032_mended_rtl_signoff,rop_top_respin,6_final,30.7,0,9.8,0,0,77310,0.71 of core,two spare buffers on Change 2 at 594859d; SIGNOFF PASS under --release
 032_mended_rtl_signoff,rop_slice_1100,6_final,31.9,0,8.8,0,0,8205,0.56 of core,at a23d29c; SIGNOFF PASS under --release
+032_mended_rtl_signoff,rop_top_1100,6_final,20.3,0,5.9,0,0,77183,0.70 of core,release 1.1's pins at 594859d; SIGNOFF PASS under --release

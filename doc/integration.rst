@@ -288,18 +288,18 @@ registers and latencies are those of the interface document.
      - TT
      - FF
    * - ``clk`` pin of ``rop_top_1100``, the top's and the slices' registers
-     - mean 332 ps (315 to 382 ps)
-     - mean 257 ps (243 to 307 ps)
-     - mean 218 ps (203 to 268 ps)
+     - mean 358 ps (343 to 427 ps)
+     - mean 275 ps (260 to 343 ps)
+     - mean 231 ps (212 to 298 ps)
    * - ``clk`` pin of ``rop_slice_1100``
-     - mean 219 ps (209 to 231 ps)
-     - mean 163 ps (155 to 172 ps)
-     - mean 135 ps (127 to 145 ps)
+     - mean 225 ps (216 to 232 ps)
+     - mean 169 ps (161 to 174 ps)
+     - mean 140 ps (132 to 147 ps)
 
 The figures are flat across both levels for the top, on the sign-off
 command's extraction of the grade's final layouts (``make GRADE=1100
-clock-report``, run 028). The ``ctl_clk`` registers stand at a mean of
-335 ps (SS), 256 ps (TT) and 214 ps (FF).
+clock-report``, run 032). The ``ctl_clk`` registers stand at a mean of
+356 ps (SS), 269 ps (TT) and 223 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +308,14 @@ clock-report``, run 028). The ``ctl_clk`` registers stand at a mean of
      - ``rop_slice_1100``
      - ``rop_top_1100``
    * - power at the workload, TT
-     - 89.7 mW (84.6 mW)
-     - 435.7 mW with its four slices (409.3 mW)
+     - 89.8 mW (84.6 mW)
+     - 435.8 mW with its four slices (409.7 mW)
    * - static IR drop, against 1.0% and 2.0%
      - 0.85% (0.80%)
-     - 1.59% on VDD, 1.55% on VSS (1.50%, 1.46%)
+     - 1.59% (1.50%)
    * - SLVT share of cells
-     - 5.0% (0%)
-     - 10.5%, the trees included (0%)
+     - 4.8% (0%)
+     - 12.8%, the trees included (0%)
 
 The hand-off folders are ``build/handoff/rop_slice_1100`` and
 ``build/handoff/rop_top_1100``, with the same files as the release's and

@@ -1,5 +1,5 @@
 032 Mended RTL: the release top on release 1.1's pins, and every name signed off
-==============================================================================
+================================================================================
 
 Run 031 laid the mended RTL out and signed off the three slice names; this
 run finishes the tops. The build folder began empty on 2026-12-22 (a new
@@ -110,6 +110,17 @@ Sign-off
      - setup +20.3 ps, hold +5.9 ps, 435.77 mW, IR 1.59%, mutants 29 of 30
        and 18 of 20, lines 99.2%, branches 98.3%, port registers 37.7 ps
        from the mean clock arrival (limit 45.45 ps)
+
+Verdict lines of the whole runs, as printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rop_slice_respin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_top_respin: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rop_slice_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_top_1100: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 An earlier whole ``rop_top_respin`` run, on the base before the two spare
 buffers, failed electrical (the three pins above) and frozen, and was

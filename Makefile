@@ -773,7 +773,7 @@ sim: $(if $(GRADE),$(BUILD)/src.done)
 # adds its own. hit_rate prints the hit rates of same-pixel and random
 # streams and fails only on data.
 BENCH_MORE_RUNS := +test=surface_base +test=delta_width +test=miss_bandwidth +test=flush_resend +test=reset_pulse +test=hit_rate \
-	+test=control_reset_traffic +test=control_reset_target
+	+test=control_reset_traffic +test=control_reset_target +test=control_reset_redo
 BENCH_MORE_RUNS_RESPIN := $(BENCH_MORE_RUNS) +test=reject_reset
 BENCH_MORE := $(BUILD)/bench_more
 

@@ -2350,6 +2350,192 @@ package rop_tb_seq;
       finish_checks();
     endtask
 
+    // SECOND CONTROL RESET DURING A RETIREMENT
+    // Each round places surface 0's old target away from base 0 and offers 150 quads of state 0 on
+    // tiles 4096 to 4119, at an L2 round trip of 20 to 60 cycles. ctl_rst_n then falls for 8 to 10
+    // cycles, and even rounds write both bases again with their values while odd rounds leave them at
+    // 0. Once BUSY reads 0 the old target must hold what those quads made, and ctl_rst_n falls again,
+    // 0, about 200, about 500 or 0 to 500 cycles later, while quad_ready is still low for the drop and
+    // the metadata cache's sweep. No base is written after it, so the quads that follow must read each
+    // tile and its metadata at base 0 and blend with what base 0 holds. The old target is never read
+    // or written again.
+    localparam logic [31:0] REDO_SURF_BASE = 32'h1078_7B00;
+    localparam logic [31:0] REDO_META_BASE = 32'h0801_1D80;
+    localparam int          REDO_ROUNDS    = 4;
+
+    task test_control_reset_redo();
+      tile_t       sectors;
+      logic [7:0]  meta;
+      logic [23:0] tile;
+      logic [31:0] old_surf;
+      logic [31:0] old_meta;
+      logic [31:0] meta_sector;
+      logic [31:0] status;
+      bit          touched [logic [23:0]];
+      bit          rewrite;
+      bit          ready_low_seen;
+      longint      taken_before;
+      longint      start;
+      longint      release_cycle;
+      int          delay;
+      int          low;
+      int          busy_reads;
+      int          strays_before;
+      rop_tb_random latency_rng;
+      watchdog_cycles = 100000;
+      l2.latency = 24;
+      sb.moved_surf_base[0] = REDO_SURF_BASE;
+      sb.moved_meta_base[0] = REDO_META_BASE;
+      start_run();
+      report.phase = "setup";
+      program_layout();
+      write_state(0, BLEND_CTRL_RESET, 32'h0);
+      settle_states();
+      sb.prepare(0, 24'(RESET_FIRST_TILE), KIND_MIXED);
+      latency_rng = rng.split();
+      fork
+        vary_l2_latency(latency_rng, 20, 60);
+      join_none
+      watch_target();
+      watch_left_targets();
+      ready_low_seen = 1'b0;
+
+      for (int round = 0; round < REDO_ROUNDS; round++) begin
+        case (round)
+          0:       delay = 0;
+          1:       delay = 190 + rng.below(21);
+          2:       delay = 480 + rng.below(21);
+          default: delay = rng.below(501);
+        endcase
+        rewrite = (round % 2 == 0);
+        old_surf = REDO_SURF_BASE + 32'h0001_0000 * 32'(round);
+        old_meta = REDO_META_BASE + 32'h0000_0100 * 32'(round);
+
+        // old target
+        report.phase = $sformatf("round %0d, old target", round);
+        if (round > 0) begin
+          for (int index = RESET_FIRST_TILE; index < RESET_FIRST_TILE + 32; index++) begin
+            new_target_tile(index, sectors, meta);
+            sb.lay_tile(tile_address(old_surf, 24'(index)), meta_address(old_meta, 24'(index)), sectors, meta);
+          end
+          axi_write(12'(ADDR_SURF_BASE), old_surf);
+          axi_write(12'(ADDR_META_BASE), old_meta);
+          sb.move_surface(0, old_surf, old_meta);
+        end
+        aim_target(old_surf, old_meta, RESET_FIRST_TILE, TARGET_TILES);
+
+        // base 0, whole metadata sector
+        for (int index = RESET_FIRST_TILE; index < RESET_FIRST_TILE + 32; index++) begin
+          new_target_tile(index, sectors, meta);
+          sb.lay_tile(tile_address(32'h0, 24'(index)), meta_address(32'h0, 24'(index)), sectors, meta);
+        end
+
+        // quads before the first reset
+        taken_before = stim.taken_quads;
+        for (int n = 0; n < TARGET_QUADS; n++) begin
+          tile = 24'(RESET_FIRST_TILE + rng.below(TARGET_TILES));
+          stim.push_lane(random_lane(0, tile, 32'hFFFF_FFFF, 70));
+        end
+        stim.push_pending();
+        wait_drained();
+        cycles(rng.below(40));
+        if (stim.taken_quads - taken_before != TARGET_QUADS)
+          report.fail($sformatf("bench: %0d of %0d quads taken before the first control reset",
+                                stim.taken_quads - taken_before, TARGET_QUADS));
+
+        // first control reset
+        low = 8 + rng.below(3);
+        report.phase = $sformatf("round %0d, first control reset of %0d cycles", round, low);
+        @(posedge vif.clk);
+        #(period_ns * 0.3);
+        vif.ctl_rst_n = 1'b0;
+        regs.reset();
+        repeat (low)
+          @(posedge vif.clk);
+        #(drive_delay);
+        vif.ctl_rst_n = 1'b1;
+        if (rewrite) begin
+          axi_write(12'(ADDR_SURF_BASE), old_surf);
+          axi_write(12'(ADDR_META_BASE), old_meta);
+        end
+
+        // write-back at the old bases
+        start = vif.cycle;
+        busy_reads = 0;
+        status = 32'h1;
+        while (status[STATUS_BUSY] !== 1'b0 && vif.cycle - start < 20000) begin
+          read_status(status, 1'b1);
+          if (status[STATUS_BUSY] === 1'b1)
+            busy_reads++;
+        end
+        if (status[STATUS_BUSY] !== 1'b0)
+          report.fail("BUSY still set 20000 cycles after the first control reset");
+        report.note($sformatf("BUSY read 1 %0d times and 0 %0d cycles after the port came back; %0d write beats since the run began",
+                              busy_reads, vif.cycle - start, target_write_count));
+        sb.check_memory();
+        leave_target(tile_address(old_surf, 24'(RESET_FIRST_TILE)), tile_address(old_surf, 24'(RESET_FIRST_TILE + 32)));
+        leave_target(meta_address(old_meta, 24'(RESET_FIRST_TILE)), meta_address(old_meta, 24'(RESET_FIRST_TILE + 32)));
+
+        // second control reset
+        cycles(delay);
+        low = 12 + rng.below(5);
+        report.phase = $sformatf("round %0d, second control reset of %0d cycles %0d cycles after BUSY read 0", round,
+                                 low, delay);
+        @(posedge vif.clk);
+        #(period_ns * 0.3);
+        if (vif.quad_ready === 1'b0)
+          ready_low_seen = 1'b1;
+        report.note($sformatf("quad_ready %b as ctl_rst_n falls again", vif.quad_ready));
+        vif.ctl_rst_n = 1'b0;
+        regs.reset();
+        sb.move_surface(0, 32'h0, 32'h0);
+        aim_target(32'h0, 32'h0, RESET_FIRST_TILE, TARGET_TILES);
+        strays_before = target_strays;
+        repeat (low)
+          @(posedge vif.clk);
+        #(drive_delay);
+        vif.ctl_rst_n = 1'b1;
+        release_cycle = vif.cycle;
+        while (vif.quad_ready !== 1'b1 && vif.cycle - release_cycle < 20000)
+          @(negedge vif.clk);
+        if (vif.quad_ready !== 1'b1)
+          report.fail($sformatf("quad_ready still low %0d cycles after the second control reset",
+                                vif.cycle - release_cycle));
+        report.note($sformatf("quad_ready rose %0d cycles after ctl_rst_n", vif.cycle - release_cycle));
+
+        // quads at base 0
+        report.phase = $sformatf("round %0d, base 0 after the second control reset", round);
+        check_all_registers();
+        touched.delete();
+        for (int n = 0; n < TARGET_QUADS; n++) begin
+          tile = 24'(RESET_FIRST_TILE + rng.below(TARGET_TILES));
+          touched[tile] = 1'b1;
+          stim.push_lane(random_lane(0, tile, 32'hFFFF_FFFF, 70));
+        end
+        stim.push_pending();
+        wait_idle();
+
+        // reads at base 0
+        foreach (touched[t])
+          if (!target_window_reads.exists(tile_address(32'h0, t)))
+            report.fail($sformatf("%s not read at base 0 (%h) after the second control reset",
+                                  sb.name_of(sb.key_of(0, t)), tile_address(32'h0, t)));
+        meta_sector = meta_address(32'h0, 24'(RESET_FIRST_TILE));
+        if (!target_window_reads.exists(meta_sector))
+          report.fail($sformatf("metadata sector %h at base 0 not read after the second control reset", meta_sector));
+
+        flush();
+        wait_idle();
+        sb.check_memory();
+        if (target_strays != strays_before)
+          report.fail($sformatf("%0d L2 reads or writes outside base 0's target after the second control reset",
+                                target_strays - strays_before));
+      end
+      if (!ready_low_seen)
+        report.fail("bench: quad_ready was high at every second control reset");
+      finish_checks();
+    endtask
+
     // HIT THROUGHPUT BY PIXEL SPACING
     // Every quad hits, and each beat carries one quad to each slice. The distributor holds back a quad
     // one or two behind another on the same tile and position of its slice, so the rate falls where
@@ -3083,6 +3269,7 @@ package rop_tb_seq;
         "ctl_reset":  test_ctl_reset();
         "control_reset_traffic": test_control_reset_traffic();
         "control_reset_target":  test_control_reset_target();
+        "control_reset_redo":    test_control_reset_redo();
         "surface_base":   test_surface_base();
         "delta_width":    test_delta_width();
         "miss_bandwidth": test_miss_bandwidth();

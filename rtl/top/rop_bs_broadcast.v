@@ -52,9 +52,11 @@ module rop_bs_broadcast (
 
   // SURFACES TO DROP
   // Bit 31 of a state word, which the register does not store, tells the
-  // slices with states 0 to 3 to drop their lines of surface 0 to 3.
+  // slices with states 0 to 3 to drop their lines of surface 0 to 3. A
+  // control reset keeps the mask, because the lines stay in the slices and a
+  // retirement that has ended starts no new drop.
   always @(posedge clk) begin
-    if (!rst_n || !ctl_run)
+    if (!rst_n)
       invalidate_mask <= 4'd0;
     else if (resend_send && resend_count == 4'd15)
       invalidate_mask <= base_write;

@@ -570,10 +570,13 @@ Every product:
   only delay an answer that no bound limits.
 * ``BLEND_LANES`` is built at 4 only; the RTL flags any other value.
 * No directed run covers a ``CONTROL`` flush that arrives while a control
-  reset's write-back runs (it waits and runs after it), a second control
-  reset during that write-back, or a core reset during it. The sign-off
-  bench's ``ctl_reset`` and the directed ``control_reset_traffic`` and
-  ``control_reset_target`` runs cover the write-back itself.
+  reset's write-back runs (it waits and runs after it, and one that arrives
+  earlier runs first), a second control reset during that write-back, or a
+  core reset during it. The sign-off
+  bench's ``ctl_reset`` and the directed ``control_reset_traffic``,
+  ``control_reset_target`` and ``control_reset_redo`` runs cover the
+  write-back itself and a second control reset while the drop that follows
+  it is pending.
 * The shift constraints leave out the removal check from the reset pins to
   their synchronizers' stages, which ``scan_mode`` bypasses (a structural
   argument, written beside the exception).

@@ -103,10 +103,13 @@ the quads taken before the reset are written, the block writes back every
 dirty tile-cache line and metadata word at those bases and then drops every
 line and word. Only then does it use the base registers as they are, which is
 their reset value or what software has written since. This retirement of the
-old target holds ``quad_ready`` low and reads as ``BUSY``. It sets no
-``FLUSH_DONE`` and does not read as ``FLUSHING``, and a flush started during
-it runs after it. When no quad has been taken since the last core reset or the
-last retirement, a control reset retires nothing.
+old target holds ``quad_ready`` low, and reads as ``BUSY`` until its
+write-back ends. It sets no ``FLUSH_DONE`` and does not read as
+``FLUSHING``. A flush started during its write-back runs after it, and one
+started earlier runs first. A further control reset does not cancel a drop
+that a retirement or a base write has asked for. When no quad has been taken
+since the last core reset or the last retirement, a control reset retires
+nothing.
 
 South port: quads
 -----------------
@@ -417,8 +420,8 @@ strobes select the bytes written.
      - read as 0
 
 ``BUSY`` is 1 while any quad, miss, fill, eviction or metadata write-back is
-in flight, and while an old target is retired after a control reset (Clocks
-and resets). ``BUSY`` does not cover a flush. ``FLUSHING`` does, until
+in flight, and while an old target is written back after a control reset
+(Clocks and resets). ``BUSY`` does not cover a flush. ``FLUSHING`` does, until
 ``FLUSH_DONE`` is set. ``FLUSHING`` reads 0 for one control cycle before
 ``FLUSH_DONE`` reads 1. The event counters count in the core clock domain,
 wrap at 2^32 and are cleared by a core reset or by ``CONTROL`` bit 1.

@@ -123,7 +123,8 @@ quad has been taken since the last core reset or retirement:
   the old bases;
 * once ``quads_busy`` is low, the flush sequencer runs a flush of its own,
   which sets no ``FLUSH_DONE`` and does not read as ``FLUSHING``. A
-  ``CONTROL`` flush that comes meanwhile waits and runs after it;
+  ``CONTROL`` flush that comes meanwhile waits and runs after it, and one
+  that comes earlier, while quads are still in flight, runs first;
 * once that flush ends and the control domain is out of reset, the copies
   take the registers, and every surface is dropped as by a base write of all
   four. The metadata cache sweeps, and the resend sends states 0 to 3 with
@@ -131,7 +132,11 @@ quad has been taken since the last core reset or retirement:
 
 A base write during the retirement reaches neither the broadcast unit nor the
 metadata cache, because the retirement ends by taking the registers as they
-are and dropping every surface. ``BUSY`` reads 1 throughout.
+are and dropping every surface. ``BUSY`` reads 1 until the retirement's own
+flush ends.
+The broadcast unit's mask of surfaces to drop is cleared only by a core reset
+or once the resend has sent it, so a control reset before the drop does not
+cancel it.
 
 Same-pixel forward and spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1346,6 +1351,10 @@ run                        content
 ``control_reset_target``   a control reset after a flushed target away from base 0, with no base
                            written; the next quads must read their tiles and metadata at base 0 and
                            never touch the old target
+``control_reset_redo``     four rounds of quads at a target away from base 0, a control reset and
+                           its write-back, then a second control reset 0 to 500 cycles after
+                           ``BUSY`` reads 0, while the drop is pending; no base is written, and the
+                           next quads must read their tiles and metadata at base 0
 ``reject_reset``           revision B: a ``STATUS`` clear taken as core resets of 2 to 12 cycles
                            begin
 =========================  ========================================================================

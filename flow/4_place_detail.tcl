@@ -14,23 +14,29 @@ buffer_ports -inputs -outputs
 if {![info exists clock_port]} {
   set clock_port clk
 }
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $name eq $clock_port || $net eq "NULL"} {
-    continue
+proc buffer_bare_inputs {clock_port} {
+  set buffered {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name eq $clock_port || $net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name port_buffer_$name -net_name ${name}_buffered
+    puts "ports: $name buffered"
+    lappend buffered [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
-    -buffer_name port_buffer_$name -net_name ${name}_buffered
-  puts "ports: $name buffered"
+  return $buffered
 }
+buffer_bare_inputs $clock_port
 # Repair takes the buffers off the asynchronous reset ports again, since their
 # paths are bounded only by a maximum delay; there they are kept as placed.
 if {[info exists async_reset_ports]} {
@@ -49,6 +55,11 @@ if {[info exists async_reset_ports]} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+# Setup repair takes a port's buffer out where the input arrives late, so a
+# bare input gets its buffer again, kept from later repair by dont_touch
+foreach name [buffer_bare_inputs $clock_port] {
+  set_dont_touch [get_cells $name]
+}
 
 # LEGALIZATION
 detailed_placement

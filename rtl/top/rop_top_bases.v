@@ -16,7 +16,7 @@ module rop_top_bases (
   output wire [127:0] core_surf_base,
   output wire [127:0] core_meta_base,
 
-  output reg          retire,            // write back and drop the old target
+  output reg          retire,            // write back the old target
   output wire         retire_flush,      // write back the old target's dirty lines and words
   output reg          retire_drop        // one cycle: drop every clean line and word
 );
@@ -25,8 +25,8 @@ module rop_top_bases (
   // A control reset returns the registers to 0 while the core still holds
   // lines, words and misses of the old target, which are kept by surface
   // index. The copies therefore stay as they were from the start of the
-  // reset until every dirty line and word has been written back with them
-  // and every line and word has been dropped.
+  // reset until every dirty line and word has been written back with them.
+  // The drop that follows holds quads off until no line or word is left.
   reg [23:0] surf_stored [0:3];
   reg [26:0] meta_stored [0:3];
 

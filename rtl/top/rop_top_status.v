@@ -12,7 +12,7 @@ module rop_top_status (
   output reg        meta_flush_request,
   input  wire       meta_flush_done,
   input  wire       retire,              // write back the old target after a control reset
-  input  wire       retire_busy,         // until it is dropped as well
+  input  wire       retire_busy,         // until its write-back ends
   output wire       retire_flushed,
   output wire       flushing,
   output reg        flush_done_set,      // held until a control clock edge takes it

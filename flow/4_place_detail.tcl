@@ -29,8 +29,11 @@ proc buffer_bare_inputs {clock_port} {
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
+    # Bus brackets inside a name would need escapes that the extraction
+    # does not read back, so the new names use underscores
+    set label [string map {[ _ ] _} $name]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
-      -buffer_name port_buffer_$name -net_name ${name}_buffered
+      -buffer_name port_buffer_$label -net_name ${label}_buffered
     puts "ports: $name buffered"
     lappend buffered [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
   }

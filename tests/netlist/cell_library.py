@@ -11,7 +11,8 @@ FLAVOURS = ("R", "L", "SL")
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", required=True, type=pathlib.Path, help="the platform's stdcell Verilog folder")
-    parser.add_argument("--replace", nargs="*", default=[], help="cells that the project models itself")
+    parser.add_argument("--replace", nargs="*", default=[], type=pathlib.Path,
+                        help="the project's own models, each named after its R cell")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -23,7 +24,8 @@ def main():
     # Only the R flavour has models. The L and SL cells behave alike, so each
     # module is repeated under their names.
     text = "\n".join(path.read_text() for path in sources)
-    for name in args.replace:
+    for path in args.replace:
+        name = path.stem
         text, count = re.subn(rf"\bmodule {re.escape(name)}\b.*?\bendmodule\b", "", text, flags=re.S)
         if count == 0:
             sys.exit(f"cell library: the kit has no {name} to replace")
@@ -31,6 +33,15 @@ def main():
     copies = []
     for flavour in FLAVOURS:
         copies.append(re.sub(r"\b(module\s+\w+_ASAP7_75t)_R\b", rf"\1_{flavour}", text))
+
+    # The project's own models are read as they are for R, and repeated here
+    # for the other flavours, which repair may choose for them too
+    for path in args.replace:
+        own = path.read_text()
+        if not re.search(rf"\bmodule {re.escape(path.stem)}\b", own):
+            sys.exit(f"cell library: {path} holds no module {path.stem}")
+        for flavour in FLAVOURS[1:]:
+            copies.append(re.sub(r"\b(module\s+\w+_ASAP7_75t)_R\b", rf"\1_{flavour}", own))
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(copies))
 

@@ -26,8 +26,8 @@ NETSIM_XRUNS_rop_top := +test=xcheck
 NETSIM_CELLS := $(NETSIM)/cells/asap7_cells.v
 NETSIM_MODELS := $(NETSIM_CELLS) $(wildcard tb/cells/*.v) $(wildcard tb/models/*.v)
 
-$(NETSIM_CELLS): tests/netlist/cell_library.py $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
-	@python3 $< --kit $(PLATFORM_DIR)/verilog/stdcell --replace $(basename $(notdir $(wildcard tb/cells/*.v))) --out $@
+$(NETSIM_CELLS): tests/netlist/cell_library.py $(wildcard tb/cells/*.v) $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
+	@python3 $< --kit $(PLATFORM_DIR)/verilog/stdcell --replace $(wildcard tb/cells/*.v) --out $@
 
 # $(call netsim_files,LEVEL,NETLIST,FILE_LIST): the top links the slice's netlist
 netsim_files = mkdir -p $(dir $(3)) && printf '%s\n' $(NETSIM_MODELS) \

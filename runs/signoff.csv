@@ -75,20 +75,20 @@ rop_top,bench_l2_bytes_per_clock,62.57
 rop_top,bench_l2_lowest_at_latency,29
 rop_top,bench_miss_bytes_per_clock,64
 rop_top,bench_miss_start_ns,2452
-rop_top,cell_area_um2,14121.2
+rop_top,cell_area_um2,14213.2
 rop_top,core_area_um2,109656
 rop_top,die_area_um2,111258
 rop_top,excepted_endpoints,24
 rop_top,exceptions,9
 rop_top,hit_throughput_per_lane,1
-rop_top,hold_slack_ns,0.009196
+rop_top,hold_slack_ns,0.011327
 rop_top,max_delays_ns,0.5
 rop_top,period_ns,1
-rop_top,power_mw,409.972
-rop_top,setup_slack_ns,0.050527
-rop_top,synth_cells,53220
+rop_top,power_mw,409.935
+rop_top,setup_slack_ns,0.043598
+rop_top,synth_cells,53320
 rop_top,timed_endpoints,75046
-rop_top,wire_length_um,1.06301e+06
+rop_top,wire_length_um,1.07371e+06
 rop_top_1100,bench_blend_lanes,4
 rop_top_1100,bench_cycles,20474
 rop_top_1100,bench_evict_bytes_per_clock,32

@@ -107,23 +107,27 @@ set clear [new_net clear]
 spare inv [list A $clear Y $no_clear]
 set status_write_n [new_net status_write_n]
 spare nor2 [list A $status_write_n B $no_write Y $clear]
+# The write is decoded in two halves where their registers stand: the word
+# bits at the west edge, about 230 um from the clear's gate, and the strobe,
+# data bit and joint decode east of it. An AO22 with its B inputs on the tie
+# serves as AND2. The west half reaches the gate through a buffer beside it
+# and one midway, and the gate stands east of the clear (on run 034's base,
+# a NAND2 of strobe and word bit 0 midway loaded write_word[0]'s INVx1 with
+# 164 um, 0.71 ns of slew at SS, and the x1 gates east of the clear drove
+# 46 to 74 um, up to 0.39 ns)
 set word_high [new_net word_high]
+set word_ok [new_net word_ok]
+spare nand2 [list A $word_high B $word_ok Y $status_write_n] [list $no_write]
 set word_low [new_net word_low]
-spare nand2 [list A $word_high B $word_low Y $status_write_n]
-# The word decode stands by the write address register, about 200 um west
-# of the clear's gate: a buffer beside it and one midway take it there (a
-# NOR2x1 alone gave 0.52 ns of slew at SS on run 032's base, and 0.39 ns
-# into a buffer midway on run 033's)
-set word_low_near [new_net word_low_near]
-set word_low_mid [new_net word_low_mid]
-spare nor2 [list A $word1 B $status_middle Y $word_low_near]
-spare buf [list A $word_low_near Y $word_low_mid] [list $word_low_near $word_low_near $word_low_near]
-spare buf [list A $word_low_mid Y $word_low]
-set strobe_word0_n [new_net strobe_word0_n]
-set status_data_n [new_net status_data_n]
-spare nor2 [list A $status_data_n B $strobe_word0_n Y $word_high]
-spare nand2 [list A $word2389 B $data3 Y $status_data_n]
-spare nand2 [list A $strobe0 B $word0 Y $strobe_word0_n]
+set word_ok_near [new_net word_ok_near]
+set word_ok_mid [new_net word_ok_mid]
+spare nor2 [list A $word1 B $status_middle Y $word_low]
+spare mux2 [list A1 $word0 A2 $word_low Y $word_ok_near]
+spare buf [list A $word_ok_near Y $word_ok_mid] [list $word_ok_near $word_ok_near $word_ok_near]
+spare buf [list A $word_ok_mid Y $word_ok]
+set data_decode [new_net data_decode]
+spare mux2 [list A1 $word2389 A2 $data3 Y $data_decode]
+spare mux2 [list A1 $data_decode A2 $strobe0 Y $word_high]
 
 # Read path: ctl_rdata[3] also loads the flag on a STATUS read
 set rdata_next [register_pin "u_ctl_regs.ctl_rdata\[3\]" D]

@@ -50,9 +50,12 @@ STATUS read decode to R1. The current slice makes the ready term, 1 for ``reserv
 moves the AO21's mod 4 input to an AO22 used as an AND of the mod 4 term
 and bit 0 of ``reserved`` (E1 to E4 below), which leaves 10 out. The mod 4
 term comes a full adder ahead of the AO21's other inputs. The current top
-decodes the STATUS word's bits 2, 3, 8 and 9 in one AND3 and has no net for
-``write_strobe[0] & write_word[0]``, so one NAND2 takes those two registers,
-a second takes the joint decode and ``write_data[3]``, and C2 joins them.
+decodes the STATUS word's bits 2, 3, 8 and 9 in one gate beside the
+strobe and data registers, while the word register stands at the west
+edge. The ECO therefore decodes the write in two halves where their
+registers stand: an AO22 used as an AND takes word bit 0 and C3's term at
+the west edge, two AO22s take the joint decode, ``write_data[3]`` and
+``write_strobe[0]`` in the east, and C4 joins the halves.
 The net names below are those of the base layout that these networks were
 first drawn on; the ECO stages find every net by its function.
 

@@ -69,3 +69,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization,state
 033_control_reset_bases,rop_top_respin,6_final,50.5,0,9.2,0,0,77402,0.71 of core,30 spares on Change 2 at dbec88e; SIGNOFF PASS under --release
 033_control_reset_bases,rop_slice_1100,6_final,31.9,0,8.8,0,0,8205,0.56 of core,run 032's layout at bd0a2fe; SIGNOFF PASS under --release
 033_control_reset_bases,rop_top_1100,6_final,13.3,0,6.9,0,0,77159,0.70 of core,base copies and an eight-row pin band at 5886430; SIGNOFF PASS under --release
+034_drop_mask_second_control_reset,rop_slice,6_final,39.3,0,13.7,0,0,,,run 032's layout at 612f58d; SIGNOFF PASS under --release
+034_drop_mask_second_control_reset,rop_top,6_final,43.6,0,11.3,0,0,77494,0.71 of core,kept drop and port buffers at 612f58d; SIGNOFF PASS under --release
+034_drop_mask_second_control_reset,rop_slice_respin,6_final,38.6,0,13.7,0,0,,,run 032's layout at 612f58d; SIGNOFF PASS under --release
+034_drop_mask_second_control_reset,rop_top_respin,6_final,43.6,0,11.3,0,0,77494,0.71 of core,split STATUS write decode at cb403bc; SIGNOFF PASS under --release
+034_drop_mask_second_control_reset,rop_slice_1100,6_final,31.9,0,8.8,0,0,8205,0.56 of core,run 032's layout at 7d17fdb; SIGNOFF PASS under --release
+034_drop_mask_second_control_reset,rop_top_1100,6_final,16.0,0,2.7,0,0,77331,0.71 of core,kept drop at 7d17fdb; SIGNOFF PASS under --release

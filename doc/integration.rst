@@ -12,8 +12,8 @@ and the layers above.
 These notes describe the current RTL, with the mends that followed release
 1.1 (commit 8e9d24f), laid out again in both revisions and the 1100 MHz
 grade with release 1.1's pins. The slices' layouts are run 032's, and the
-tops' run 033's, after the base copies of Interface, Clocks and resets came
-in. Clock insertion, Liberty differences, power and drop come from those
+tops' run 034's, after the base copies of Interface, Clocks and resets and
+the drop kept through a control reset came in. Clock insertion, Liberty differences, power and drop come from those
 layouts; a figure that names an earlier run was measured on release 1.1's
 layouts and was not measured again.
 
@@ -128,19 +128,19 @@ Clocks
      - TT
      - FF
    * - ``clk`` pin of ``rop_top``, the top's and the slices' registers
-     - mean 406 ps (387 to 429 ps)
-     - mean 302 ps (283 to 317 ps)
-     - mean 245 ps (226 to 258 ps)
+     - mean 413 ps (391 to 465 ps)
+     - mean 309 ps (286 to 356 ps)
+     - mean 251 ps (225 to 295 ps)
    * - ``clk`` pin of ``rop_top``, ``ctl_clk`` registers
-     - mean 406 ps
-     - mean 303 ps
-     - mean 246 ps
+     - mean 409 ps
+     - mean 310 ps
+     - mean 256 ps
    * - ``clk`` pin of ``rop_slice``
      - mean 237 ps (230 to 248 ps)
      - mean 172 ps (165 to 178 ps)
      - mean 137 ps (129 to 143 ps)
 
-The figures are from the final layouts of revision A (runs 032 and 033),
+The figures are from the final layouts of revision A (runs 032 and 034),
 flat across both levels for the top, on the sign-off command's extraction
 (``make clock-report`` at the three corners). The respin moves no clock net
 and no clock cell; it hangs its two new flops on existing ``clk`` leaves.
@@ -306,7 +306,7 @@ registers and latencies are those of the interface document.
 
 The figures are flat across both levels for the top, on the sign-off
 command's extraction of the grade's final layouts (``make GRADE=1100
-clock-report``, runs 032 and 033). The ``ctl_clk`` registers stand at a
+clock-report``, runs 032 and 033; not measured again on run 034's grade top). The ``ctl_clk`` registers stand at a
 mean of 371 ps (SS), 285 ps (TT) and 239 ps (FF).
 
 .. list-table::
@@ -317,7 +317,7 @@ mean of 371 ps (SS), 285 ps (TT) and 239 ps (FF).
      - ``rop_top_1100``
    * - power at the workload, TT
      - 89.8 mW (84.6 mW)
-     - 436.4 mW with its four slices (410.0 mW)
+     - 436.3 mW with its four slices (409.9 mW)
    * - static IR drop, against 1.0% and 2.0%
      - 0.85% (0.80%)
      - 1.59% (1.50%)
@@ -363,9 +363,9 @@ folder of its own under ``build/handoff``: ``rop_slice``, ``rop_top``,
 The kit's extraction rules have one corner, so the three SPEF files of a
 revision A level hold the same extraction. The top's views time each slice by
 the Liberty view of the same revision's slice. Revision B's top Liberty
-differs from revision A's by 13.4 ps at most on any arc at SS (9.2 ps at TT,
-6.4 ps at FF), and not at all on ``quad_ready`` (``make views-compare``,
-run 033).
+differs from revision A's by 8.5 ps at most on any arc at SS (5.8 ps at TT,
+3.9 ps at FF), and by 0.01 ps at most on ``quad_ready`` (``make
+views-compare``, run 034).
 
 Two checks hold revision B to the respin's rules, and each fails when a rule
 is broken:
@@ -388,12 +388,12 @@ Estimates
   timing is an estimate.
 * The memories have no layout. Their cells are empty in the GDS and must be
   replaced by the real macros' layouts, which must match the abstracts.
-* Power is 84.6 mW for a slice and 410.0 mW for the top with its four slices,
-  at the typical corner under the bench's workload (runs 032 and 033, both
+* Power is 84.6 mW for a slice and 409.9 mW for the top with its four slices,
+  at the typical corner under the bench's workload (runs 032 and 034, both
   revisions). Each memory is counted as 4 mW, and glitch power is left out.
 * The static drop rests on the same 4 mW a memory and on the bump model above.
   The slice reads 0.80% against its 1.0%, and the top 1.50% against its
-  2.0% (runs 032 and 033, both revisions).
+  2.0% (runs 032 and 034, both revisions).
 * The sign-off's DRC runs the deck on a draw of each die's windows of about
   10 um (36 of the slice's 176, 227 of the top's 1,134). Revision B, the
   masks that ship, was checked in five further draws a level, with no

@@ -1047,7 +1047,7 @@ encoder's pack stage and the distributor's ready logic, which gathers the
 four slices' state across the south strip. The base muxes stand in the
 codec column with the fence and read the register copies of the bases
 (``rop_top_bases``, 204 flops), which the placer puts at the column's west
-edge (run 033), so the wires across the die from the control registers end
+edge (run 034), so the wires across the die from the control registers end
 at the copies. Hold is left to the repair after the clock tree.
 
 Test and late changes
@@ -1231,18 +1231,18 @@ Results
 ~~~~~~~
 
 The figures come from the grade's layouts of the current RTL, the slice's
-signed off in run 032 and again in run 033, the top's laid out and signed
-off in run 033 (release 1.1's grade, run 030, read +20.4 ps, +4.2 ps,
+signed off in run 032 and again in runs 033 and 034, the top's laid out
+and signed off in run 034 (release 1.1's grade, run 030, read +20.4 ps, +4.2 ps,
 38.1 ps and 435.7 mW).
 
 =====================================  ========================  ==========================
 figure                                 ``rop_slice_1100``        ``rop_top_1100``
 =====================================  ========================  ==========================
-setup at SS, hold at FF (sign-off)     +31.9 ps, +8.8 ps         +13.3 ps, +6.9 ps
-flat, setup at SS and hold at FF       both levels together      +19.79 ps, +2.07 ps
-clock latency, skew, port registers    225 ps, 16 ps, 8.9 ps     363 ps, 52 ps, 17.7 ps
+setup at SS, hold at FF (sign-off)     +31.9 ps, +8.8 ps         +16.0 ps, +2.7 ps
+flat, setup at SS and hold at FF       both levels together      +18.37 ps, +1.75 ps
+clock latency, skew, port registers    225 ps, 16 ps, 8.9 ps     363 ps, 52 ps, 37.6 ps
 SLVT share of cells                    4.8%                      11.1%, the trees included
-power at the workload (TT)             89.8 mW                   436.4 mW with the slices
+power at the workload (TT)             89.8 mW                   436.3 mW with the slices
 static IR drop                         0.85%                     1.59%
 =====================================  ========================  ==========================
 
@@ -1417,13 +1417,13 @@ came after run 025.
    ``l2_bytes_per_clock``                  ``make sim``, workload       62.57 (run 031, mended RTL), lowest over 8 to 29 cycles (goal 60.8)
    mutants, top, all and control draws     ``make function-rop_top``    29 of 30 (96.7%, bar 85%), 18 of 20 (90%, bar 70%)
    mutants, slice, all and control draws   ``make function-rop_slice``  28 of 30 (93.3%), 20 of 20
-   line and branch coverage, top's runs    ``signoff``, coverage only   99.0% and 98.1%, one unreachable default excluded (run 033)
+   line and branch coverage, top's runs    ``signoff``, coverage only   99.0% and 98.1%, one unreachable default excluded (run 034)
    bench's reference against the vectors   ``make reference``           344 cases agree
    slice's placed netlist against its RTL  ``make equivalence``         equivalent (one NAND2 made a NOR2 is caught)
    final netlists against their RTL        ``make equivalence-LEVEL``   all four equivalent, every point proven
    DRC, further draws on revision B        ``make drc-draws``           five a level, no marker beyond stock rules
    early sign-off, both levels             ``make early``               pass (placed slice; top with slice views)
-   clean-copy continuous integration       ``.ci/run``                  14 steps pass in about 14 minutes (826 s, run 033)
+   clean-copy continuous integration       ``.ci/run``                  14 steps pass (cb403bc, run 034)
    ======================================  ===========================  =============================================
 
 Of the first draw's survivors, the metadata tag bit, the LRU eligibility
